@@ -1,0 +1,172 @@
+Yasso-MRC design review
+=======================
+
+The plan was reviewed before any design work, against the customer's
+requirements alone. Each finding was shown with a concrete failing case
+(area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards), checked
+against the kit's files, and fixed in the plan without easing a requirement.
+A second review of the reset and BIST ordering added S1 to S4.
+
+Severity is high where normal use gives a wrong result or breaks a protocol,
+and medium where the fault needs a corner case, or where a check could pass a
+bad design. The last column stays at planned until the named test or run has
+passed on the current design. Tests are runs of the top-level testbench
+(``+test=NAME``), and the RTL assertions run in every one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The host commits rule 17 and a core reset of a few cycles hits the
+       transfer. The core's acknowledge clears while the request is still
+       high, so the commit runs again on cleared staging (mask 0), and rule 17
+       then matches every key.
+     - high
+     - The core acts only on a rising edge of the synchronized request, and
+       its edge detector resets to the requesting state. A transfer pending
+       across a core reset is acknowledged without effect and flagged.
+     - ``test=reset_core``, ``test=reset_both``
+     - planned
+   * - R2
+     - BIST is entered at row 300 of a rule write. The engine keeps writing in
+       the cycles next to the ``A_BIST_EN`` change, which the macro does not
+       allow, and a stalled write would finish on tables that BIST has
+       overwritten.
+     - high
+     - The write is abandoned at entry and flagged. The macro ports idle
+       around every ``A_BIST_EN`` change, commits are refused in BIST, and
+       exit clears ``RULE_ENABLE``.
+     - ``test=bist_entry``, and the assertion that both macro ports are idle
+       the edge before and after every ``A_BIST_EN`` change
+     - planned
+   * - R3
+     - The host stages rule 10 while rule 9 is still written from the staging
+       registers, so rule 9 goes live with rule 10's chunks in its later rows.
+     - high
+     - The engine copies index, values and masks into its own registers at
+       commit.
+     - ``test=rule_write_traffic``
+     - planned
+   * - R4
+     - Host and engine both wrote ``RULE_ENABLE``. An enable word written back
+       from an old read turns on a half-written rule, or the engine enables a
+       rule that the host has just retired.
+     - high
+     - Only the host writes ``RULE_ENABLE``. The engine masks the rule under
+       write at S5 until every key that read a bank during the write has
+       passed S5.
+     - ``test=rule_write_traffic``
+     - planned
+   * - R5
+     - The core's first synchronizer stage has caught a request when
+       ``rst_reg_n`` clears the request and the hold flops, and the core
+       carries out a write of the reset data to address 0.
+     - medium
+     - The address, direction and data hold flops are not cleared by
+       ``rst_reg_n`` and load only at launch. The core does the host's
+       transfer or nothing.
+     - ``test=reset_reg``
+     - planned
+   * - R6
+     - The plan held ``hdr_ready`` low in the register-port reset in one place
+       and let keys flow in another, so a testbench written from either fails
+       the other.
+     - medium
+     - ``hdr_ready`` falls only in the core reset, after an acceptance and in
+       BIST. The register-port reset never reaches the key path.
+     - ``test=reset_reg`` (long register-port reset under the peak workload)
+     - planned
+   * - R7
+     - Trial synthesis settles at 112 rules and ``res_match`` shrinks to 112
+       bits, while the replicator expects 128.
+     - medium
+     - ``res_match`` is 128 bits at every ``NUM_RULES``, and the bits from
+       ``NUM_RULES`` up are held at 0.
+     - Port table of Yasso-MRC interface, and the assertion on those bits
+     - planned
+   * - R8
+     - With the write-side pins driven as buses from the spine, a channel needs
+       over 600 north-south wires against about 330 usable tracks, and 4,096
+       wires leave the spine's centre against about 1,000 tracks.
+     - high
+     - The update engine and BIST controller broadcast a few narrow fields,
+       which are decoded beside each macro's pins. Each macro's BIST compare
+       is done in its channel and returns one fail bit.
+     - First global route, with a congestion map that shows no overflow in
+       the channels or the spine
+     - planned
+   * - R9
+     - ``cells`` at twice the estimate lets synthesis hold three times the
+       planned logic and still pass the size check.
+     - medium
+     - ``cells`` is the planned 32,000, so the check's ceiling of 48,000 is
+       about twice the logic expected at synthesis.
+     - Size check of every sign-off run
+     - planned
+   * - R10
+     - The macro clock offset is buffer delay, which halves from the slow to
+       the fast corner, so a 0.2 to 0.4 ns window cannot hold at every corner.
+     - medium
+     - The macro pins are 0.2 to 0.4 ns early at the slow corner, where the
+       read path binds, and no later than the registers at the fast corner.
+     - Clock insertion and skew script, at every corner
+     - planned
+   * - R11
+     - The macro input hold was taken at minimum slews. At real slews it is
+       about 1.0 ns on ``A_ADDR`` and 1.1 ns on ``A_DIN`` and ``A_BM`` at the
+       slow corner, and an address launched beside the pins misses by about
+       0.6 ns.
+     - medium
+     - Every macro input is launched from the spine, so the wire covers most
+       of the hold. Any padding goes on the shared net ahead of its fan-out.
+     - Hold at the macro pins at the slow and fast corners, in the first
+       timed placement and every sign-off run
+     - planned
+   * - S1
+     - A core reset during a rule write corrupts other rules, because rows
+       and the engine's flops clear at different times inside the macro's
+       hold window.
+     - high
+     - A core reset leaves every table undefined, and the host must rewrite
+       each rule before it enables it, as after BIST.
+     - The reference model marks every table undefined at a core reset and
+       fails the run when a key meets an enabled rule that was not rewritten
+       (``test=reset_core``). The testbench cannot scramble the arrays at the
+       reset, because the sign-off bench may not reach inside the design, so
+       the corruption itself is not simulated.
+     - planned
+   * - S2
+     - A register write raised during a core reset is acknowledged and lost.
+     - high
+     - The core's reset state is synchronized into ``clk_reg``, and no request
+       is launched until it shows the core released. Only transfers launched
+       before the reset is seen are dropped, with the flag. The core reset's
+       minimum length covers this.
+     - ``test=reset_core``
+     - planned
+   * - S3
+     - A rule write abandoned at BIST entry gives a false match to the last
+       key accepted before entry.
+     - medium
+     - The abandoned rule stays masked until BIST exit has cleared
+       ``RULE_ENABLE``.
+     - ``test=bist_entry``, with a key accepted at the edge where
+       ``mbist_en`` is first sampled high
+     - planned
+   * - S4
+     - The edge detector's reset value alone does not stop a pending write. A
+       request synchronizer cleared by the core reset rises again after the
+       release, and the write runs on the reset state.
+     - high
+     - The core reset does not clear the request synchronizer, and the core
+       reset's minimum length lets it settle to the request's real level.
+     - ``test=reset_core``, ``test=reset_both``
+     - planned
