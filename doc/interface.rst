@@ -133,9 +133,14 @@ after the register-port reset and holds the last read data otherwise.
 Each transfer is carried out in the core at one ``clk_core`` edge, called the
 access edge ``A`` below. A write changes its register at ``A``; a read returns
 the value the register held just before ``A``. ``A`` lies between the host's
-``reg_req`` rising and the block's ``reg_ack`` rising, and a transfer takes
-about two ``clk_reg`` cycles and four ``clk_core`` cycles of synchronization
-in each direction.
+``reg_req`` rising and the block's ``reg_ack`` rising. The register side
+launches a transfer at the first ``clk_reg`` edge that sees ``reg_req`` high
+and the crossing idle, ``A`` is the fifth ``clk_core`` edge after the launch,
+and ``reg_ack`` rises at the third ``clk_reg`` edge after ``A``. The crossing
+returns to idle without waiting for the host: the next launch is possible
+about three ``clk_core`` edges and three ``clk_reg`` edges after ``reg_ack``
+rises, or as soon as the host has dropped and raised ``reg_req`` again,
+whichever is later.
 
 Reads of unmapped addresses return 0, and writes to them and to read-only
 registers are ignored. Bits marked reserved read 0.
@@ -319,8 +324,9 @@ Core reset (``rst_core_n``)
   reset), ``SELECT``, staging, ``RULE_ENABLE``, ``PORT_MASK``, the counters,
   the update engine and its mask, ``STATUS`` (except the drop flag set on
   release, below), ``BIST_STATUS`` and the BIST controller. ``hdr_ready`` is
-  low during the reset and rises at the second edge after the synchronized
-  release; a key offered then is accepted. The rule tables become undefined.
+  low during the reset and is high again from the fourth ``clk_core`` edge
+  after ``rst_core_n`` rises at the latest. A key offered from the release on
+  is accepted at the first edge that sees ``hdr_ready`` high. The rule tables become undefined.
   ``res_valid`` is low during the reset and until the first result, and the
   other ``res_*`` outputs are 0.
 
@@ -329,10 +335,20 @@ Core reset (``rst_core_n``)
   taking effect. A read returns 0, and ``STATUS.TRANSFER_DROPPED`` is set. It
   is never carried out on the freshly reset state. The register side learns of
   the core reset through a synchronizer and launches no new transfer while the
-  core is in reset or for two ``clk_reg`` edges after it leaves; a host
-  request raised meanwhile waits and is then carried out normally. A transfer
-  launched within two ``clk_reg`` edges after ``rst_core_n`` falls, before the
-  register side has seen the reset, is one of the pending ones above.
+  core is in reset. After ``rst_core_n`` rises, the core shows itself out of
+  reset at its third edge, and the register side may launch from the third
+  ``clk_reg`` edge after that. A host request raised meanwhile waits and is
+  then carried out normally. A transfer launched within three ``clk_reg``
+  edges after ``rst_core_n`` falls, before the register side has seen the
+  reset, is one of the pending ones above.
+
+  A transfer that was carried out just before the core reset, but whose
+  acknowledge the reset cleared before the register side saw it, is also
+  answered without effect: its change was undone by the reset anyway. So a
+  transfer that meets a core reset either completes normally (a read returns
+  the register's value before the reset) or is answered with read data 0 and
+  ``TRANSFER_DROPPED`` set. Only a transfer launched after the register side
+  has seen the reset sees the reset values.
 
 Register-port reset (``rst_reg_n``)
   Drops ``reg_ack``, clears ``reg_rdata`` and returns the register side of the
@@ -341,8 +357,11 @@ Register-port reset (``rst_reg_n``)
   not take effect: a write either changes its register as requested or does
   nothing, and no other register changes. After the release the register side
   waits until the core side's acknowledge has been seen low before it takes a
-  request. A host request that is still high at the release is taken as a new
-  transfer.
+  request, and the first launch is no earlier than the fifth ``clk_reg`` edge
+  after ``rst_reg_n`` rises. A host request that is still high at the release
+  is taken as a new transfer, so a write that had already been carried out,
+  including a ``COMMIT``, a W1C write or a ``COUNTER_CLEAR``, can then take
+  effect twice.
 
 Minimum lengths
   ``rst_core_n`` must stay low for at least 16 ``clk_core`` cycles (128 ns),
@@ -365,7 +384,9 @@ Entry
   clears ``RULE_ENABLE``. ``STATUS.BIST_MODE`` is set from ``T``. Both macro
   ports stay idle while the pipeline drains and for a cycle before and after
   the macros' BIST enable changes. The block is ready for a run 12 edges after
-  ``T``; a ``mbist_start`` rising edge seen earlier is held until then.
+  ``T``; a ``mbist_start`` rising edge seen earlier is held until then. A
+  core reset during BIST leaves the tables undefined, as any core reset does,
+  and the controller then starts a new entry if ``mbist_en`` is still high.
 
 Run
   A rising edge on ``mbist_start`` in BIST mode starts a run on all sixteen
@@ -375,8 +396,11 @@ Run
   writes the inverted checkerboard with only even bits enabled and reads the
   result. Each read is compared on the bank's capture flops, and any mismatch
   sets that macro's ``MACRO_FAIL`` bit. At the end ``mbist_done`` rises and
-  ``mbist_fail`` shows whether any macro failed. A run takes about 11,300
-  cycles. ``mbist_start`` during a run is ignored.
+  ``mbist_fail`` shows whether any macro failed. A run has 11,264 macro
+  operations and ``mbist_done`` rises 11,268 edges after the start edge.
+  ``BIST_STATUS`` changes one edge after the start edge (``RUNNING`` set,
+  ``DONE``, ``FAIL`` and ``MACRO_FAIL`` cleared). During a run ``mbist_fail``
+  and ``MACRO_FAIL`` show the faults found so far. ``mbist_start`` during a run is ignored.
 
 Exit
   When ``mbist_en`` is sampled low, a run in progress is stopped (``DONE``
@@ -384,7 +408,12 @@ Exit
   ``RULE_ENABLE`` is cleared, the mask of an abandoned rule write is released,
   ``STATUS.BIST_MODE`` falls and ``hdr_ready`` rises, all within 12 edges.
   ``mbist_done``, ``mbist_fail`` and ``BIST_STATUS`` keep the last run's
-  result. Every rule must be rewritten before it is enabled again.
+  result. A compare still in flight when a run is stopped may set a
+  ``MACRO_FAIL`` bit up to two edges after ``mbist_en`` is sampled low. Every rule must be rewritten before it is enabled again.
+
+``mbist_en`` must stay at each level for at least 16 edges. Exit cannot be
+interrupted, so a new rise within that time would only start its entry after
+exit has completed.
 
 Commits are refused while ``mbist_en`` is high or the block is in BIST mode.
 Configuration, counters and the register port work normally in BIST mode.

@@ -1,0 +1,325 @@
+// Configuration registers and register read mux (clk_core).
+//
+// Every register of the register map lives here except the counters and the
+// BIST and update status, which come in as inputs. Writes take effect at the
+// access edge, the edge after access_valid, and the read mux is combinational
+// so that the crossing registers the value at that same edge. The port masks
+// and the staging words sit behind clock gates, one per eight rules and one per
+// staging word, because they are written rarely and make up most of the flops.
+module mrc_config #(
+  parameter int NUM_RULES = 128
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          test_mode,
+  input  logic          access_valid,
+  input  logic          access_write,
+  input  logic [11:0]   access_addr,
+  input  logic [31:0]   access_wdata,
+  output logic [31:0]   access_rdata,
+  output logic [79:0]   select_flat,
+  output logic [127:0]  rule_enable,
+  output logic [1535:0] port_mask_flat,
+  output logic [6:0]    stage_index,
+  output logic [127:0]  stage_value,
+  output logic [127:0]  stage_mask,
+  output logic          commit_strobe,
+  output logic [11:0]   counter_clear,
+  input  logic          enable_clear,
+  input  logic          update_busy,
+  input  logic [6:0]    update_rule,
+  input  logic          bist_mode,
+  input  logic          commit_refused_busy,
+  input  logic          commit_refused_bist,
+  input  logic          commit_refused_range,
+  input  logic          write_abandoned,
+  input  logic          transfer_dropped,
+  input  logic [15:0]   bist_macro_fail,
+  input  logic          bist_done,
+  input  logic          bist_fail,
+  input  logic          bist_running,
+  input  logic [383:0]  port_count_flat
+);
+
+  localparam logic [31:0]  ID_VALUE = 32'h594D_5243;
+  localparam logic [7:0]   PORT_COUNT = 8'd12;
+  localparam logic [7:0]   LATENCY = 8'd8;
+  localparam int           MASK_GROUPS = (NUM_RULES + 7) / 8;
+  localparam logic [127:0] RULE_PRESENT = (NUM_RULES >= 128) ? {128{1'b1}} : ((128'd1 << NUM_RULES) - 128'd1);
+
+  // Address blocks
+  logic       write_access;
+  logic       low_block;
+  logic       count_block;
+  logic       mask_block;
+  logic [5:0] low_index;
+
+  assign write_access = access_valid && access_write;
+  assign low_block = access_addr[11:6] == 6'h00;
+  assign count_block = access_addr[11:6] == 6'h01;
+  assign mask_block = access_addr[11:7] == 5'h02;
+  assign low_index = access_addr[5:0];
+
+  // Write decode
+  logic       low_write;
+  logic       status_write;
+  logic [3:0] select_write;
+  logic       index_write;
+  logic [3:0] value_write;
+  logic [3:0] mask_write;
+  logic [3:0] enable_write;
+  logic       clear_write;
+
+  assign low_write = write_access && low_block;
+  assign status_write = low_write && low_index == 6'h02;
+  assign index_write = low_write && low_index == 6'h10;
+  assign clear_write = low_write && low_index == 6'h30;
+  assign commit_strobe = low_write && low_index == 6'h19 && access_wdata[0];
+  assign counter_clear = clear_write ? access_wdata[11:0] : 12'h000;
+
+  for (genvar word = 0; word < 4; word++) begin : g_word_write
+    assign select_write[word] = low_write && low_index == 6'h08 + 6'(word);
+    assign value_write[word] = low_write && low_index == 6'h11 + 6'(word);
+    assign mask_write[word] = low_write && low_index == 6'h15 + 6'(word);
+    assign enable_write[word] = low_write && low_index == 6'h20 + 6'(word);
+  end
+
+  // Chunk selectors, chunk i on header byte i after reset
+  logic [4:0] select [16];
+
+  for (genvar chunk = 0; chunk < 16; chunk++) begin : g_select
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select[chunk] <= 5'(chunk);
+      end else if (select_write[chunk / 4]) begin
+        select[chunk] <= access_wdata[8 * (chunk % 4) +: 5];
+      end
+    end
+
+    assign select_flat[5 * chunk +: 5] = select[chunk];
+  end
+
+  // Staging words
+  logic index_clk;
+
+  mrc_clock_gate u_index_gate (
+    .clk      (clk),
+    .enable   (index_write),
+    .test_mode(test_mode),
+    .gclk     (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_index <= '0;
+    end else begin
+      stage_index <= access_wdata[6:0];
+    end
+  end
+
+  for (genvar word = 0; word < 4; word++) begin : g_stage
+    logic value_clk;
+    logic mask_clk;
+
+    mrc_clock_gate u_value_gate (
+      .clk      (clk),
+      .enable   (value_write[word]),
+      .test_mode(test_mode),
+      .gclk     (value_clk)
+    );
+
+    mrc_clock_gate u_mask_gate (
+      .clk      (clk),
+      .enable   (mask_write[word]),
+      .test_mode(test_mode),
+      .gclk     (mask_clk)
+    );
+
+    logic [31:0] value_q;
+    logic [31:0] mask_q;
+
+    always_ff @(posedge value_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value_q <= '0;
+      end else begin
+        value_q <= access_wdata;
+      end
+    end
+
+    always_ff @(posedge mask_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mask_q <= '0;
+      end else begin
+        mask_q <= access_wdata;
+      end
+    end
+
+    assign stage_value[32 * word +: 32] = value_q;
+    assign stage_mask[32 * word +: 32] = mask_q;
+  end
+
+  // Rule enables; the clear at BIST exit wins over a host write
+  for (genvar word = 0; word < 4; word++) begin : g_enable
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rule_enable[32 * word +: 32] <= '0;
+      end else if (enable_clear) begin
+        rule_enable[32 * word +: 32] <= '0;
+      end else if (enable_write[word]) begin
+        rule_enable[32 * word +: 32] <= access_wdata & RULE_PRESENT[32 * word +: 32];
+      end
+    end
+  end
+
+  // Tool-port masks, one clock gate per eight rules
+  logic [11:0] port_mask [128];
+
+  for (genvar group = 0; group < 16; group++) begin : g_mask_group
+    if (group < MASK_GROUPS) begin : g_used
+      logic group_write;
+      logic group_clk;
+
+      assign group_write = write_access && mask_block && access_addr[6:3] == 4'(group);
+
+      mrc_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (group_write),
+        .test_mode(test_mode),
+        .gclk     (group_clk)
+      );
+
+      for (genvar slot = 0; slot < 8; slot++) begin : g_rule
+        if (8 * group + slot < NUM_RULES) begin : g_present
+          logic [11:0] mask_q;
+
+          always_ff @(posedge group_clk or negedge rst_n) begin
+            if (!rst_n) begin
+              mask_q <= '0;
+            end else if (access_addr[2:0] == 3'(slot)) begin
+              mask_q <= access_wdata[11:0];
+            end
+          end
+
+          assign port_mask[8 * group + slot] = mask_q;
+        end else begin : g_absent
+          assign port_mask[8 * group + slot] = '0;
+        end
+      end
+    end else begin : g_unused
+      for (genvar slot = 0; slot < 8; slot++) begin : g_rule
+        assign port_mask[8 * group + slot] = '0;
+      end
+    end
+  end
+
+  for (genvar rule = 0; rule < 128; rule++) begin : g_mask_flat
+    assign port_mask_flat[12 * rule +: 12] = port_mask[rule];
+  end
+
+  // Sticky status bits; a set wins over a clear at the same edge
+  logic [4:0] sticky;
+  logic [4:0] sticky_set;
+  logic [4:0] sticky_clear;
+
+  assign sticky_set = {transfer_dropped, write_abandoned, commit_refused_range, commit_refused_bist, commit_refused_busy};
+  assign sticky_clear = status_write ? access_wdata[12:8] : 5'b00000;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sticky <= '0;
+    end else begin
+      sticky <= (sticky & ~sticky_clear) | sticky_set;
+    end
+  end
+
+  // Read mux, one branch per address block
+  logic [31:0] low_word;
+  logic [31:0] count_word;
+  logic [11:0] mask_word;
+  logic [11:0] mask_read_q;
+
+  always_comb begin
+    case (low_index)
+      6'h00: low_word = ID_VALUE;
+      6'h01: low_word = {8'h00, LATENCY, PORT_COUNT, 8'(NUM_RULES)};
+      6'h02: low_word = {9'h000, update_rule, 3'b000, sticky, 6'h00, bist_mode, update_busy};
+      6'h03: low_word = {13'h0000, bist_running, bist_fail, bist_done, bist_macro_fail};
+      6'h08: low_word = {3'b000, select[3], 3'b000, select[2], 3'b000, select[1], 3'b000, select[0]};
+      6'h09: low_word = {3'b000, select[7], 3'b000, select[6], 3'b000, select[5], 3'b000, select[4]};
+      6'h0A: low_word = {3'b000, select[11], 3'b000, select[10], 3'b000, select[9], 3'b000, select[8]};
+      6'h0B: low_word = {3'b000, select[15], 3'b000, select[14], 3'b000, select[13], 3'b000, select[12]};
+      6'h10: low_word = {25'h0000000, stage_index};
+      6'h11: low_word = stage_value[31:0];
+      6'h12: low_word = stage_value[63:32];
+      6'h13: low_word = stage_value[95:64];
+      6'h14: low_word = stage_value[127:96];
+      6'h15: low_word = stage_mask[31:0];
+      6'h16: low_word = stage_mask[63:32];
+      6'h17: low_word = stage_mask[95:64];
+      6'h18: low_word = stage_mask[127:96];
+      6'h20: low_word = rule_enable[31:0];
+      6'h21: low_word = rule_enable[63:32];
+      6'h22: low_word = rule_enable[95:64];
+      6'h23: low_word = rule_enable[127:96];
+      default: low_word = '0;
+    endcase
+  end
+
+  always_comb begin
+    if (low_index[5:4] == 2'b00 && low_index[3:0] < 4'd12) begin
+      count_word = port_count_flat[32 * low_index[3:0] +: 32];
+    end else begin
+      count_word = '0;
+    end
+  end
+
+  // The 128-entry mask read is selected a cycle early into mask_read_q, which
+  // relies on access_addr being held from the cycle before access_valid. The
+  // masks change only through this port or the core reset, so the early copy
+  // still equals the value just before the access edge.
+  logic [15:0]  group_hit;
+  logic [7:0]   slot_hit;
+  logic [127:0] rule_hit;
+  logic [11:0]  mask_term [128];
+
+  for (genvar group = 0; group < 16; group++) begin : g_group_hit
+    assign group_hit[group] = access_addr[6:3] == 4'(group);
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot_hit
+    assign slot_hit[slot] = access_addr[2:0] == 3'(slot);
+  end
+
+  for (genvar rule = 0; rule < 128; rule++) begin : g_mask_term
+    assign rule_hit[rule] = group_hit[rule / 8] && slot_hit[rule % 8];
+    assign mask_term[rule] = port_mask[rule] & {12{rule_hit[rule]}};
+  end
+
+  always_comb begin
+    mask_word = '0;
+    for (int rule = 0; rule < 128; rule++) begin
+      mask_word = mask_word | mask_term[rule];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_read_q <= '0;
+    end else begin
+      mask_read_q <= mask_word;
+    end
+  end
+
+  always_comb begin
+    if (low_block) begin
+      access_rdata = low_word;
+    end else if (count_block) begin
+      access_rdata = count_word;
+    end else if (mask_block) begin
+      access_rdata = {20'h00000, mask_read_q};
+    end else begin
+      access_rdata = '0;
+    end
+  end
+
+endmodule
