@@ -31,15 +31,27 @@
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=rule_write_idle +seed=2",
+      "+test=rule_write_traffic +seed=3",
+      "+test=gaps +seed=4",
+      "+test=config +seed=5",
+      "+test=counters +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_reg +seed=8",
+      "+test=reset_both +seed=9",
+      "+test=bist_entry +seed=10",
+      "+test=bist_full +seed=11",
+      "+test=mixed +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/mrc_model.sv",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/yasso_mrc.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

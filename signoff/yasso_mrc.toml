@@ -1,0 +1,107 @@
+include = "signoff/yasso_mrc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/yasso_mrc/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/yasso_mrc/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/yasso_mrc/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; scan_out is tied low in the RTL"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.xfer_req"]
+to = ["u_reg_core.u_req_sync.*"]
+reason = "request of the register transfer into clk_core, two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.xfer_ack"]
+to = ["u_reg_port.u_ack_sync.*"]
+reason = "acknowledge of the register transfer into clk_reg, two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.core_alive"]
+to = ["u_reg_port.u_alive_sync.*"]
+reason = "the register side learns of a core reset through a two-flop synchronizer"
+
+# Held transfer data
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.xfer_write", "u_reg_port.xfer_addr", "u_reg_port.xfer_wdata"]
+reason = "loaded only at launch and stable while the request is high; the core captures them on the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.xfer_rdata"]
+reason = "loaded before the acknowledge rises and stable until the request falls; the register side takes them when the synchronized acknowledge completes a read"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func", "mbist"]
+reason = "each reset pin is asserted asynchronously and released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so the tester drives every flop's reset from the pin; the pins are held inactive during shift"
+
+# Power at the peak workload
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# The chip's taps, at the centres of the block's supply pins: five per rail on
+# the TopMetal2 straps beyond the north and south core edges. They move with the
+# floorplan, and the floorplan check holds them to the pins.
+sources.VDD = [
+    ["TopMetal2", 317.90, 8.24],
+    ["TopMetal2", 893.23, 8.24],
+    ["TopMetal2", 1468.56, 8.24],
+    ["TopMetal2", 2043.89, 8.24],
+    ["TopMetal2", 2619.22, 8.24],
+    ["TopMetal2", 317.90, 1949.80],
+    ["TopMetal2", 893.23, 1949.80],
+    ["TopMetal2", 1468.56, 1949.80],
+    ["TopMetal2", 2043.89, 1949.80],
+    ["TopMetal2", 2619.22, 1949.80],
+]
+sources.VSS = [
+    ["TopMetal2", 317.90, 22.24],
+    ["TopMetal2", 893.23, 22.24],
+    ["TopMetal2", 1468.56, 22.24],
+    ["TopMetal2", 2043.89, 22.24],
+    ["TopMetal2", 2619.22, 22.24],
+    ["TopMetal2", 317.90, 1935.80],
+    ["TopMetal2", 893.23, 1935.80],
+    ["TopMetal2", 1468.56, 1935.80],
+    ["TopMetal2", 2043.89, 1935.80],
+    ["TopMetal2", 2619.22, 1935.80],
+]
