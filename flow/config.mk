@@ -1,0 +1,69 @@
+# Yasso-MRC on IHP SG13G2, OpenROAD-flow-scripts settings by stage
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+export DESIGN_NAME = yasso_mrc
+export PLATFORM = ihp-sg13g2
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/yasso_mrc.sdc
+
+# SRAM views, Liberty from the run-time copies that the Makefile writes
+SRAM_LIBS := $(PROJECT_DIR)/build/flow/sram
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
+export ADDITIONAL_TYP_LIBS = $(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS)/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIBS)/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# Timing corners
+export CORNERS = slow fast
+export HOLD_SLACK_MARGIN ?= 0.05
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_REPEATABLE_BUILD = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8000
+
+# Floorplan
+export REMOVE_ABC_BUFFERS = 1
+export FLOOR_UTILIZATION = 0.53
+export FLOOR_ASPECT_RATIO = 1.5
+export FLOOR_MARGIN = 30
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+
+# Placement
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
+export PLACE_DENSITY ?= 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+# The Liberty fanout limit of 8 binds the tree too. Timing repair after the
+# tree is left to a POST_CTS_TCL that reads the constraints with the tree built.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Global route
+# The first global route gives the congestion map, so it runs without the
+# flow's repair passes.
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = TopMetal2
+export SKIP_INCREMENTAL_REPAIR = 1
