@@ -1,0 +1,30 @@
+Runs
+====
+
+One line per run that decided something. Slack figures are the flow's own
+(slow corner, ``func``) unless the record says sign-off; an empty cell means
+the run did not reach that stage. Each run has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit (RTL / flow)
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - GR overflow
+     - DRC
+     - Std-cell area (um2)
+     - Instances
+   * - r01 trial placement, 128 rules
+     - baf04be / 06229a5
+     - global route (stock tree)
+     - +0.21 placed, -0.18 at GR
+     - 0 placed, -0.32 at GR
+     - -0.47 (after the stock tree, no repair)
+     - 0
+     -
+     - 491,054 (synthesis)
+     - 46,434 placed

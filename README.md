@@ -1,0 +1,69 @@
+# Yasso-MRC
+
+Yasso-MRC is the multi-match rule classifier of a 40-port industrial packet
+broker. It takes a 256-bit normalized header window from the parser every two
+cycles of its 125 MHz clock, builds a 128-bit key from sixteen selected bytes,
+looks each byte up in its own chunk table held in sixteen 512x64 SRAMs, and
+gives the replicator the match vector of up to 128 ternary rules, the first
+match, the match count and the union of the matched rules' tool-port masks.
+It is one flat block, `yasso_mrc`, on IHP SG13G2.
+
+![Placed layout, run r01](runs/r01_placed.png)
+
+## Targets and results
+
+Figures come from the runs named; the layout figures are from run r01 (RTL at
+commit baf04be, flow at 06229a5), the bench figures from commit d925a1e.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Key rate | 62.5 Mkeys/s | 62.5 Mkeys/s | bench, test=workload |
+| Latency | at most 10 cycles | 8 cycles | bench, every run |
+| Rule write, idle | at most 600 cycles | 534 cycles | bench, test=rule_write_idle |
+| Outline | 1.5:1, 53% utilization | 2937.12 x 1958.04 um die, 53.0% | r01 |
+| Placed slack, slow, func | no worse than -0.4 ns | +0.21 ns | r01 |
+| Read capture slack at placement | 0.3 ns | 0.49 ns | r01 |
+| First global route overflow | none in channels or spine | 0 | r01 |
+| Instances as placed | about 32,000 | 46,434 | r01 |
+| Setup and hold, all modes and corners | met after routing | not run yet | |
+| Clock insertion / skew | 3.0 ns / 0.6 ns | not built yet | |
+| Static IR drop | 1.6% at the workload's power | not run yet | |
+| Current density | 70% of 60% of the DC limit | not run yet | |
+
+## What is closed and what is open
+
+Closed: the specification, interface and review table; the full RTL; the
+testbench with its reference model (twelve runs, all passing); constraints for
+`func`, `shift` and `mbist`; the flow through placement and a first global
+route; the CI.
+
+Open: `NUM_RULES` is still 128 while the instance count is over the plan; the
+clock tree, routing, GDS and the full sign-off run; the project's own scan,
+BIST, four-state and clock scripts; mutants (24 of 30 caught, 26 needed). The
+list of failing sign-off items is `signoff/pending`.
+
+## Building
+
+The tools are those installed on the build machine: OpenROAD-flow-scripts
+with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and the IHP
+SG13G2 kit under `$PDK_ROOT`. The project also needs `signoff`, the sign-off
+command installed on the machine; only its SIGNOFF PASS counts as signed off.
+
+    bash .ci/run                 # the test command: bench, flow to global placement, checks
+    make grt NUM_CORES=8         # synthesis, floorplan, placement, first global route
+    make cells                   # cells by unit at synthesis
+    signoff run signoff/yasso_mrc.toml --only design,bench
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | testbench and reference model |
+| `doc/` | specification, interface, design review |
+| `constraints/` | SDC by mode, and the flow's SDC |
+| `flow/` | ORFS settings and hook scripts |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `runs/` | run table and run records |
+| `tests/` | test inputs the project writes (`cases/`) and takes from elsewhere (`fixtures/`) |
