@@ -11,7 +11,10 @@ A second review of the reset and BIST ordering added S1 to S4.
 Severity is high where normal use gives a wrong result or breaks a protocol,
 and medium where the fault needs a corner case, or where a check could pass a
 bad design. The last column stays at planned until the named test or run has
-passed on the current design. Tests are runs of the top-level testbench
+passed on the current design, and then names it: the bench runs and RTL
+assertions passed at commit d925a1e, the first global route is run r01, and
+the size check passed on that run's synthesized netlist (38,807 cells, 30,606
+logic cells without buffers, against a ceiling of 48,000). Tests are runs of the top-level testbench
 (``+test=NAME``), and the RTL assertions run in every one of them.
 
 .. list-table::
@@ -34,7 +37,7 @@ passed on the current design. Tests are runs of the top-level testbench
        its edge detector resets to the requesting state. A transfer pending
        across a core reset is acknowledged without effect and flagged.
      - ``test=reset_core``, ``test=reset_both``
-     - planned
+     - passes
    * - R2
      - BIST is entered at row 300 of a rule write. The engine keeps writing in
        the cycles next to the ``A_BIST_EN`` change, which the macro does not
@@ -46,7 +49,7 @@ passed on the current design. Tests are runs of the top-level testbench
        exit clears ``RULE_ENABLE``.
      - ``test=bist_entry``, and the assertion that both macro ports are idle
        the edge before and after every ``A_BIST_EN`` change
-     - planned
+     - passes
    * - R3
      - The host stages rule 10 while rule 9 is still written from the staging
        registers, so rule 9 goes live with rule 10's chunks in its later rows.
@@ -54,7 +57,7 @@ passed on the current design. Tests are runs of the top-level testbench
      - The engine copies index, values and masks into its own registers at
        commit.
      - ``test=rule_write_traffic``
-     - planned
+     - passes
    * - R4
      - Host and engine both wrote ``RULE_ENABLE``. An enable word written back
        from an old read turns on a half-written rule, or the engine enables a
@@ -64,7 +67,7 @@ passed on the current design. Tests are runs of the top-level testbench
        write at S5 until every key that read a bank during the write has
        passed S5.
      - ``test=rule_write_traffic``
-     - planned
+     - passes
    * - R5
      - The core's first synchronizer stage has caught a request when
        ``rst_reg_n`` clears the request and the hold flops, and the core
@@ -74,7 +77,7 @@ passed on the current design. Tests are runs of the top-level testbench
        ``rst_reg_n`` and load only at launch. The core does the host's
        transfer or nothing.
      - ``test=reset_reg``
-     - planned
+     - passes
    * - R6
      - The plan held ``hdr_ready`` low in the register-port reset in one place
        and let keys flow in another, so a testbench written from either fails
@@ -83,7 +86,7 @@ passed on the current design. Tests are runs of the top-level testbench
      - ``hdr_ready`` falls only in the core reset, after an acceptance and in
        BIST. The register-port reset never reaches the key path.
      - ``test=reset_reg`` (long register-port reset under the peak workload)
-     - planned
+     - passes
    * - R7
      - Trial synthesis settles at 112 rules and ``res_match`` shrinks to 112
        bits, while the replicator expects 128.
@@ -91,7 +94,7 @@ passed on the current design. Tests are runs of the top-level testbench
      - ``res_match`` is 128 bits at every ``NUM_RULES``, and the bits from
        ``NUM_RULES`` up are held at 0.
      - Port table of Yasso-MRC interface, and the assertion on those bits
-     - planned
+     - passes
    * - R8
      - With the write-side pins driven as buses from the spine, a channel needs
        over 600 north-south wires against about 330 usable tracks, and 4,096
@@ -102,7 +105,7 @@ passed on the current design. Tests are runs of the top-level testbench
        is done in its channel and returns one fail bit.
      - First global route, with a congestion map that shows no overflow in
        the channels or the spine
-     - planned
+     - passes (r01)
    * - R9
      - ``cells`` at twice the estimate lets synthesis hold three times the
        planned logic and still pass the size check.
@@ -110,7 +113,7 @@ passed on the current design. Tests are runs of the top-level testbench
      - ``cells`` is the planned 32,000, so the check's ceiling of 48,000 is
        about twice the logic expected at synthesis.
      - Size check of every sign-off run
-     - planned
+     - passes
    * - R10
      - The macro clock offset is buffer delay, which halves from the slow to
        the fast corner, so a 0.2 to 0.4 ns window cannot hold at every corner.
@@ -142,7 +145,7 @@ passed on the current design. Tests are runs of the top-level testbench
        (``test=reset_core``). The testbench cannot scramble the arrays at the
        reset, because the sign-off bench may not reach inside the design, so
        the corruption itself is not simulated.
-     - planned
+     - passes
    * - S2
      - A register write raised during a core reset is acknowledged and lost.
      - high
@@ -151,7 +154,7 @@ passed on the current design. Tests are runs of the top-level testbench
        before the reset is seen are dropped, with the flag. The core reset's
        minimum length covers this.
      - ``test=reset_core``
-     - planned
+     - passes
    * - S3
      - A rule write abandoned at BIST entry gives a false match to the last
        key accepted before entry.
@@ -160,7 +163,7 @@ passed on the current design. Tests are runs of the top-level testbench
        ``RULE_ENABLE``.
      - ``test=bist_entry``, with a key accepted at the edge where
        ``mbist_en`` is first sampled high
-     - planned
+     - passes
    * - S4
      - The edge detector's reset value alone does not stop a pending write. A
        request synchronizer cleared by the core reset rises again after the
@@ -169,4 +172,4 @@ passed on the current design. Tests are runs of the top-level testbench
      - The core reset does not clear the request synchronizer, and the core
        reset's minimum length lets it settle to the request's real level.
      - ``test=reset_core``, ``test=reset_both``
-     - planned
+     - passes
