@@ -12,7 +12,7 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/yasso_mrc.sdc
 
 # SRAM views, Liberty from the run-time copies that the Makefile writes
-SRAM_LIBS := $(PROJECT_DIR)/build/flow/sram
+SRAM_LIBS := $(WORK_HOME)/sram
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
 export ADDITIONAL_TYP_LIBS = $(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib
@@ -55,15 +55,31 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree
-# The Liberty fanout limit of 8 binds the tree too. Timing repair after the
-# tree is left to a POST_CTS_TCL that reads the constraints with the tree built.
+# The trunk and the taps are built ahead of the tree builder, which then
+# makes only the leaf trees. The Liberty fanout limit of 8 binds the tree
+# too. Leaf trees of channels reach some 550 um up and down from the spine,
+# and a buffer every 200 um keeps them to four or five levels.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+
+# Timing repair after the tree is left to a POST_CTS_TCL that reads the
+# constraints again with the tree built. The flow unsets SDC_FILE by then.
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export FLOW_CONSTRAINTS := $(SDC_FILE)
 
 # Global route
-# The first global route gives the congestion map, so it runs without the
-# flow's repair passes.
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = TopMetal2
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_rules.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+# Decap cells break M1.b next to routed wires, so the rows are filled with
+# plain filler cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
