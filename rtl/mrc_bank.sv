@@ -115,8 +115,12 @@ module mrc_bank (
   // A_DOUT arrives late in the cycle, so it must see one gate and nothing else. The flops hold
   // the complement of the word, which maps the gate to a single inverting cell before the D pin
   // and moves the inverter into the feedback path.
-  always_ff @(posedge clk) begin
-    capture_q <= ~(dout & ({64{load_q}} | ~capture_q));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_q <= '0;
+    end else begin
+      capture_q <= ~(dout & ({64{load_q}} | ~capture_q));
+    end
   end
 
   assign capture = ~capture_q;

@@ -3,6 +3,7 @@
 // a run is then two March C- passes (solid and checkerboard background) and a bit write mask pass.
 // The banks decode a narrow broadcast (address, controls, even/odd data, mask and expected bits)
 // and compare their own reads, returning one sticky fail bit each. Exit clears the rule enables.
+// The flops that reach the macro pins have one copy per channel.
 module mrc_bist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,14 +19,17 @@ module mrc_bist_ctrl (
   output logic        bist_fail,
   output logic        bist_running,
 
-  // broadcast to the banks, two-bit fields are {odd bits, even bits}
-  output logic        bist_en,
-  output logic        bist_men,
-  output logic        bist_wen,
-  output logic        bist_ren,
-  output logic [8:0]  bist_addr,
-  output logic [1:0]  bist_din,
-  output logic [1:0]  bist_mask,
+  // macro pins, one copy per channel (channel c in bit c, or bits 9c+8:9c and 2c+1:2c),
+  // two-bit fields are {odd bits, even bits}
+  output logic [3:0]  bist_en,
+  output logic [3:0]  bist_men,
+  output logic [3:0]  bist_wen,
+  output logic [3:0]  bist_ren,
+  output logic [35:0] bist_addr,
+  output logic [7:0]  bist_din,
+  output logic [7:0]  bist_mask,
+
+  // compare broadcast to the banks
   output logic        bist_compare,
   output logic [1:0]  bist_expect,
   output logic        bist_clear
@@ -66,14 +70,30 @@ module mrc_bist_ctrl (
   logic [8:0]  word_q;
 
   // Operation flops, sampled by the macros at the next edge
+  logic        issue;
+  logic        bist_en_d;
+  logic        men_d;
+  logic        wen_d;
+  logic        ren_d;
+  logic [8:0]  addr_d;
+  logic [1:0]  din_d;
+  logic [1:0]  mask_d;
   logic        bist_en_q;
   logic        men_q;
-  logic        wen_q;
   logic        ren_q;
   logic [8:0]  addr_q;
   logic [1:0]  din_q;
   logic [1:0]  mask_q;
   logic [1:0]  op_expect_q;
+
+  // Channel copies of the operation flops
+  logic [3:0]      channel_en_q;
+  logic [3:0]      channel_men_q;
+  logic [3:0]      channel_wen_q;
+  logic [3:0]      channel_ren_q;
+  logic [3:0][8:0] channel_addr_q;
+  logic [3:0][1:0] channel_din_q;
+  logic [3:0][1:0] channel_mask_q;
 
   // Compare alignment: read at e, capture at e+1, compare at e+2
   logic        read_q;
@@ -157,13 +177,6 @@ module mrc_bist_ctrl (
       done_q <= 1'b0;
       enable_clear_q <= 1'b0;
       clear_q <= 1'b0;
-      bist_en_q <= 1'b0;
-      men_q <= 1'b0;
-      wen_q <= 1'b0;
-      ren_q <= 1'b0;
-      addr_q <= '0;
-      din_q <= '0;
-      mask_q <= '0;
       op_expect_q <= '0;
       pass_q <= '0;
       element_q <= '0;
@@ -172,9 +185,6 @@ module mrc_bist_ctrl (
     end else begin
       start_seen_q <= mbist_start;
       clear_q <= start;
-      men_q <= 1'b0;
-      wen_q <= 1'b0;
-      ren_q <= 1'b0;
 
       // The bank fail bits clear one edge after the start, so the status follows them there.
       if (clear_q) begin
@@ -208,9 +218,6 @@ module mrc_bist_ctrl (
             end else begin
               step_q <= step_q + 4'd1;
               pending_q <= pending_q | start_rise;
-              if (step_q == ENTER_ENABLE) begin
-                bist_en_q <= 1'b1;
-              end
               if (step_q == ENTER_READY) begin
                 state_q <= READY;
               end
@@ -230,12 +237,6 @@ module mrc_bist_ctrl (
               step_q <= '0;
               running_q <= 1'b0;
             end else begin
-              men_q <= 1'b1;
-              wen_q <= op_write;
-              ren_q <= ~op_write;
-              addr_q <= op_addr;
-              din_q <= op_data;
-              mask_q <= op_mask;
               op_expect_q <= op_expect;
               if (single_op || second_q) begin
                 second_q <= 1'b0;
@@ -275,9 +276,6 @@ module mrc_bist_ctrl (
 
           LEAVE: begin
             step_q <= step_q + 4'd1;
-            if (step_q == LEAVE_ENABLE) begin
-              bist_en_q <= 1'b0;
-            end
             if (step_q == LEAVE_CLEAR) begin
               enable_clear_q <= 1'b1;
             end
@@ -292,6 +290,73 @@ module mrc_bist_ctrl (
             state_q <= IDLE;
           end
         endcase
+      end
+    end
+  end
+
+  // Macro operations
+  // The sequencer issues one operation per edge in RUN. A_BIST_EN rises ENTER_ENABLE edges into
+  // the entry and falls LEAVE_ENABLE edges into the exit, with both ports idle around it.
+  assign issue = (state_q == RUN) && mbist_en;
+  assign men_d = issue;
+  assign wen_d = issue & op_write;
+  assign ren_d = issue & ~op_write;
+  assign addr_d = issue ? op_addr : addr_q;
+  assign din_d = issue ? op_data : din_q;
+  assign mask_d = issue ? op_mask : mask_q;
+
+  always_comb begin
+    bist_en_d = bist_en_q;
+    if ((state_q == ENTER) && mbist_en && (step_q == ENTER_ENABLE)) begin
+      bist_en_d = 1'b1;
+    end
+    if ((state_q == LEAVE) && (step_q == LEAVE_ENABLE)) begin
+      bist_en_d = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_q <= 1'b0;
+      men_q <= 1'b0;
+      ren_q <= 1'b0;
+      addr_q <= '0;
+      din_q <= '0;
+      mask_q <= '0;
+    end else begin
+      bist_en_q <= bist_en_d;
+      men_q <= men_d;
+      ren_q <= ren_d;
+      addr_q <= addr_d;
+      din_q <= din_d;
+      mask_q <= mask_d;
+    end
+  end
+
+  // Channel copies
+  // Each channel's macros get their own copy of the operation flops, loaded with the same value
+  // at the same edge, so that one flop does not drive all sixteen macros and any hold padding
+  // goes on a copy's net ahead of its fan-out. The keep stops synthesis from merging them, and
+  // it holds only with one process per channel.
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        channel_en_q[c] <= 1'b0;
+        channel_men_q[c] <= 1'b0;
+        channel_wen_q[c] <= 1'b0;
+        channel_ren_q[c] <= 1'b0;
+        channel_addr_q[c] <= '0;
+        channel_din_q[c] <= '0;
+        channel_mask_q[c] <= '0;
+      end else begin
+        channel_en_q[c] <= bist_en_d;
+        channel_men_q[c] <= men_d;
+        channel_wen_q[c] <= wen_d;
+        channel_ren_q[c] <= ren_d;
+        channel_addr_q[c] <= addr_d;
+        channel_din_q[c] <= din_d;
+        channel_mask_q[c] <= mask_d;
       end
     end
   end
@@ -327,13 +392,13 @@ module mrc_bist_ctrl (
   assign bist_done = done_q;
   assign bist_fail = fail_q;
   assign bist_running = running_q;
-  assign bist_en = bist_en_q;
-  assign bist_men = men_q;
-  assign bist_wen = wen_q;
-  assign bist_ren = ren_q;
-  assign bist_addr = addr_q;
-  assign bist_din = din_q;
-  assign bist_mask = mask_q;
+  assign bist_en = channel_en_q;
+  assign bist_men = channel_men_q;
+  assign bist_wen = channel_wen_q;
+  assign bist_ren = channel_ren_q;
+  assign bist_addr = channel_addr_q;
+  assign bist_din = channel_din_q;
+  assign bist_mask = channel_mask_q;
   assign bist_compare = compare_q;
   assign bist_expect = expect_q;
   assign bist_clear = clear_q;

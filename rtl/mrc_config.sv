@@ -4,7 +4,7 @@
 // BIST and update status, which come in as inputs. Writes take effect at the
 // access edge, the edge after access_valid, and the read mux is combinational
 // so that the crossing registers the value at that same edge. The port masks
-// and the staging words sit behind clock gates, one per eight rules and one per
+// and the staging words sit behind clock gates, one per rule and one per
 // staging word, because they are written rarely and make up most of the flops.
 module mrc_config #(
   parameter int NUM_RULES = 128
@@ -44,7 +44,6 @@ module mrc_config #(
   localparam logic [31:0]  ID_VALUE = 32'h594D_5243;
   localparam logic [7:0]   PORT_COUNT = 8'd12;
   localparam logic [7:0]   LATENCY = 8'd8;
-  localparam int           MASK_GROUPS = (NUM_RULES + 7) / 8;
   localparam logic [127:0] RULE_PRESENT = (NUM_RULES >= 128) ? {128{1'b1}} : ((128'd1 << NUM_RULES) - 128'd1);
 
   // Address blocks
@@ -171,44 +170,37 @@ module mrc_config #(
     end
   end
 
-  // Tool-port masks, one clock gate per eight rules
+  // Tool-port masks, one clock gate per rule
+  // With a gate per rule the mask flops load the write data directly and need
+  // no hold mux, which would cost more cells than the gates.
   logic [11:0] port_mask [128];
 
-  for (genvar group = 0; group < 16; group++) begin : g_mask_group
-    if (group < MASK_GROUPS) begin : g_used
-      logic group_write;
-      logic group_clk;
+  for (genvar rule = 0; rule < 128; rule++) begin : g_mask
+    if (rule < NUM_RULES) begin : g_present
+      logic        rule_write;
+      logic        rule_clk;
+      logic [11:0] mask_q;
 
-      assign group_write = write_access && mask_block && access_addr[6:3] == 4'(group);
+      assign rule_write = write_access && mask_block && access_addr[6:0] == 7'(rule);
 
       mrc_clock_gate u_gate (
         .clk      (clk),
-        .enable   (group_write),
+        .enable   (rule_write),
         .test_mode(test_mode),
-        .gclk     (group_clk)
+        .gclk     (rule_clk)
       );
 
-      for (genvar slot = 0; slot < 8; slot++) begin : g_rule
-        if (8 * group + slot < NUM_RULES) begin : g_present
-          logic [11:0] mask_q;
-
-          always_ff @(posedge group_clk or negedge rst_n) begin
-            if (!rst_n) begin
-              mask_q <= '0;
-            end else if (access_addr[2:0] == 3'(slot)) begin
-              mask_q <= access_wdata[11:0];
-            end
-          end
-
-          assign port_mask[8 * group + slot] = mask_q;
-        end else begin : g_absent
-          assign port_mask[8 * group + slot] = '0;
+      always_ff @(posedge rule_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          mask_q <= '0;
+        end else begin
+          mask_q <= access_wdata[11:0];
         end
       end
-    end else begin : g_unused
-      for (genvar slot = 0; slot < 8; slot++) begin : g_rule
-        assign port_mask[8 * group + slot] = '0;
-      end
+
+      assign port_mask[rule] = mask_q;
+    end else begin : g_absent
+      assign port_mask[rule] = '0;
     end
   end
 
@@ -265,9 +257,26 @@ module mrc_config #(
     endcase
   end
 
+  // Counter read, four counters per mux4 cell and the three quads in logic
+  logic [2:0][31:0] count_quad;
+
+  for (genvar quad = 0; quad < 3; quad++) begin : g_count_quad
+    for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
+      sg13g2_mux4_1 u_mux (
+        .A0 (port_count_flat[32 * (4 * quad) + bit_index]),
+        .A1 (port_count_flat[32 * (4 * quad + 1) + bit_index]),
+        .A2 (port_count_flat[32 * (4 * quad + 2) + bit_index]),
+        .A3 (port_count_flat[32 * (4 * quad + 3) + bit_index]),
+        .S0 (low_index[0]),
+        .S1 (low_index[1]),
+        .X  (count_quad[quad][bit_index])
+      );
+    end
+  end
+
   always_comb begin
-    if (low_index[5:4] == 2'b00 && low_index[3:0] < 4'd12) begin
-      count_word = port_count_flat[32 * low_index[3:0] +: 32];
+    if (low_index[5:4] == 2'b00 && low_index[3:2] != 2'b11) begin
+      count_word = count_quad[low_index[3:2]];
     end else begin
       count_word = '0;
     end
@@ -277,30 +286,44 @@ module mrc_config #(
   // relies on access_addr being held from the cycle before access_valid. The
   // masks change only through this port or the core reset, so the early copy
   // still equals the value just before the access edge.
-  logic [15:0]  group_hit;
-  logic [7:0]   slot_hit;
-  logic [127:0] rule_hit;
-  logic [11:0]  mask_term [128];
+  // Each group of sixteen rules is selected by a tree of the kit's mux4 cells,
+  // because the flow's area mapping turns an inferred select into a NAND tree
+  // several times larger. Groups with absent rules use plain logic.
+  logic [11:0] group_word [8];
 
-  for (genvar group = 0; group < 16; group++) begin : g_group_hit
-    assign group_hit[group] = access_addr[6:3] == 4'(group);
-  end
+  for (genvar group = 0; group < 8; group++) begin : g_read_group
+    if (16 * group + 16 <= NUM_RULES) begin : g_cells
+      for (genvar bit_index = 0; bit_index < 12; bit_index++) begin : g_bit
+        logic [3:0] level1;
 
-  for (genvar slot = 0; slot < 8; slot++) begin : g_slot_hit
-    assign slot_hit[slot] = access_addr[2:0] == 3'(slot);
-  end
+        for (genvar quad = 0; quad < 4; quad++) begin : g_level1
+          sg13g2_mux4_1 u_mux (
+            .A0 (port_mask[16 * group + 4 * quad][bit_index]),
+            .A1 (port_mask[16 * group + 4 * quad + 1][bit_index]),
+            .A2 (port_mask[16 * group + 4 * quad + 2][bit_index]),
+            .A3 (port_mask[16 * group + 4 * quad + 3][bit_index]),
+            .S0 (access_addr[0]),
+            .S1 (access_addr[1]),
+            .X  (level1[quad])
+          );
+        end
 
-  for (genvar rule = 0; rule < 128; rule++) begin : g_mask_term
-    assign rule_hit[rule] = group_hit[rule / 8] && slot_hit[rule % 8];
-    assign mask_term[rule] = port_mask[rule] & {12{rule_hit[rule]}};
-  end
-
-  always_comb begin
-    mask_word = '0;
-    for (int rule = 0; rule < 128; rule++) begin
-      mask_word = mask_word | mask_term[rule];
+        sg13g2_mux4_1 u_level2 (
+          .A0 (level1[0]),
+          .A1 (level1[1]),
+          .A2 (level1[2]),
+          .A3 (level1[3]),
+          .S0 (access_addr[2]),
+          .S1 (access_addr[3]),
+          .X  (group_word[group][bit_index])
+        );
+      end
+    end else begin : g_logic
+      assign group_word[group] = port_mask[16 * group + 32'(access_addr[3:0])];
     end
   end
+
+  assign mask_word = group_word[access_addr[6:4]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -62,21 +62,31 @@ module mrc_input_stage (
     .gclk      (header_clk)
   );
 
-  always_ff @(posedge header_clk) begin
-    header_q <= hdr_data;
-    meta_q <= hdr_meta;
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_q <= '0;
+      meta_q <= '0;
+    end else begin
+      header_q <= hdr_data;
+      meta_q <= hdr_meta;
+    end
   end
 
   assign header = header_q;
 
   // Metadata carried east
   // Keys are at least two edges apart, so a copy every second edge keeps up with them.
-  always_ff @(posedge clk) begin
-    if (stage_q[1]) begin
-      meta_edge2_q <= meta_q;
-    end
-    if (stage_q[3]) begin
-      meta_edge4_q <= meta_edge2_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_edge2_q <= '0;
+      meta_edge4_q <= '0;
+    end else begin
+      if (stage_q[1]) begin
+        meta_edge2_q <= meta_q;
+      end
+      if (stage_q[3]) begin
+        meta_edge4_q <= meta_edge2_q;
+      end
     end
   end
 

@@ -1,8 +1,12 @@
 // Key builder: sixteen 32-to-1 byte selects of the header window under SELECT.
 // The even chunk of each pair goes straight to the banks' address flops at edge 1. The odd chunk
 // is registered here at edge 1 and reaches the address flops at edge 2.
+// Each bit of a select is a tree of the kit's mux cells that takes two select bits per level. The
+// flow's area mapping turns inferred muxes into NAND trees several times larger, and it leaves
+// instantiated cells alone.
 module mrc_key_builder (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic [255:0] header,
   input  logic [79:0]  select_flat,
 
@@ -14,39 +18,64 @@ module mrc_key_builder (
   logic [127:0] chunk;
   logic [63:0]  odd_q;
 
-  // 32-to-1 byte select as a tree of 2-to-1 muxes, one level per select bit
-  function automatic logic [7:0] select_byte(input logic [255:0] window, input logic [4:0] index);
-    logic [15:0][7:0] level1;
-    logic [7:0][7:0]  level2;
-    logic [3:0][7:0]  level3;
-    logic [1:0][7:0]  level4;
-    for (int i = 0; i < 16; i++) begin
-      level1[i] = index[0] ? window[8*(2*i+1) +: 8] : window[8*(2*i) +: 8];
-    end
-    for (int i = 0; i < 8; i++) begin
-      level2[i] = index[1] ? level1[2*i+1] : level1[2*i];
-    end
-    for (int i = 0; i < 4; i++) begin
-      level3[i] = index[2] ? level2[2*i+1] : level2[2*i];
-    end
-    for (int i = 0; i < 2; i++) begin
-      level4[i] = index[3] ? level3[2*i+1] : level3[2*i];
-    end
-    return index[4] ? level4[1] : level4[0];
-  endfunction
-
   // Byte selects
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      chunk[8*i +: 8] = select_byte(header, select_flat[5*i +: 5]);
+  for (genvar i = 0; i < 16; i++) begin : g_chunk
+    logic [4:0] index;
+
+    assign index = select_flat[5*i +: 5];
+
+    for (genvar j = 0; j < 8; j++) begin : g_bit
+      logic [31:0] window;
+      logic [7:0]  level1;
+      logic [1:0]  level2;
+
+      // bit j of every header byte
+      for (genvar k = 0; k < 32; k++) begin : g_window
+        assign window[k] = header[8*k + j];
+      end
+
+      for (genvar m = 0; m < 8; m++) begin : g_level1
+        sg13g2_mux4_1 u_mux (
+          .A0 (window[4*m]),
+          .A1 (window[4*m+1]),
+          .A2 (window[4*m+2]),
+          .A3 (window[4*m+3]),
+          .S0 (index[0]),
+          .S1 (index[1]),
+          .X  (level1[m])
+        );
+      end
+
+      for (genvar m = 0; m < 2; m++) begin : g_level2
+        sg13g2_mux4_1 u_mux (
+          .A0 (level1[4*m]),
+          .A1 (level1[4*m+1]),
+          .A2 (level1[4*m+2]),
+          .A3 (level1[4*m+3]),
+          .S0 (index[2]),
+          .S1 (index[3]),
+          .X  (level2[m])
+        );
+      end
+
+      sg13g2_mux2_1 u_level3 (
+        .A0 (level2[0]),
+        .A1 (level2[1]),
+        .S  (index[4]),
+        .X  (chunk[8*i+j])
+      );
     end
   end
 
   // Odd chunks
   // These load every edge, since the banks only take them at edge 2 of a key.
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      odd_q[8*p +: 8] <= chunk[8*(2*p+1) +: 8];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd_q <= '0;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        odd_q[8*p +: 8] <= chunk[8*(2*p+1) +: 8];
+      end
     end
   end
 

@@ -65,8 +65,12 @@ module mrc_match_combine #(
     .gclk      (match_clk)
   );
 
-  always_ff @(posedge match_clk) begin
-    match_q <= match_d;
+  always_ff @(posedge match_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_q <= '0;
+    end else begin
+      match_q <= match_d;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -89,13 +89,21 @@ module mrc_resolution #(
   end
 
   // These load every edge, and stage 7 takes them only at edge 7 of a key.
-  always_ff @(posedge clk) begin
-    count_q <= group_count;
-    first_q <= group_first;
-    hit_q <= group_hit;
-    ports_q <= group_ports;
-    if (match_valid) begin
-      meta_q <= meta;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_q <= '0;
+      first_q <= '0;
+      hit_q <= '0;
+      ports_q <= '0;
+      meta_q <= '0;
+    end else begin
+      count_q <= group_count;
+      first_q <= group_first;
+      hit_q <= group_hit;
+      ports_q <= group_ports;
+      if (match_valid) begin
+        meta_q <= meta;
+      end
     end
   end
 

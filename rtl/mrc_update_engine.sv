@@ -34,10 +34,11 @@ module mrc_update_engine #(
   output logic         mask_active,
   output logic [6:0]   mask_rule,
 
-  // write broadcast, write_go per half and write_data per chunk pair
+  // write broadcast, write_go per half, write_bit per channel (channel c in bits 6c+5:6c) and
+  // write_data per chunk pair
   output logic [1:0]   write_go,
   output logic [8:0]   write_row,
-  output logic [5:0]   write_bit,
+  output logic [23:0]  write_bit,
   output logic [7:0]   write_data
 );
 
@@ -46,6 +47,8 @@ module mrc_update_engine #(
   logic         draining_q;
   logic [1:0]   drain_count_q;
   logic [6:0]   rule_q;
+  logic [5:0]   bit_d;
+  logic [3:0][5:0] bit_copy_q;
   logic [8:0]   row_q;
   logic [7:0]   data_q;
   logic [127:0] value_q;
@@ -75,9 +78,14 @@ module mrc_update_engine #(
     .gclk      (copy_clk)
   );
 
-  always_ff @(posedge copy_clk) begin
-    value_q <= stage_value;
-    mask_q <= stage_mask;
+  always_ff @(posedge copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      value_q <= '0;
+      mask_q <= '0;
+    end else begin
+      value_q <= stage_value;
+      mask_q <= stage_mask;
+    end
   end
 
   // Slot rule
@@ -138,6 +146,24 @@ module mrc_update_engine #(
     end
   end
 
+  // Rule bit copies
+  // Each channel's A_BM decode gets its own copy of the rule bit, loaded with rule_q at the same
+  // edge, so that one flop does not drive all eight banks and any hold padding goes on a copy's
+  // net ahead of its fan-out. The keep stops synthesis from merging them, and it holds only with
+  // one process per channel.
+  assign bit_d = commit_take ? stage_index[5:0] : rule_q[5:0];
+
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bit_copy_q[c] <= '0;
+      end else begin
+        bit_copy_q[c] <= bit_d;
+      end
+    end
+  end
+
   // Outputs
   assign update_busy = busy_q;
   assign update_rule = rule_q;
@@ -146,7 +172,7 @@ module mrc_update_engine #(
   assign write_go[0] = go & ~rule_q[6];
   assign write_go[1] = go & rule_q[6];
   assign write_row = row_q;
-  assign write_bit = rule_q[5:0];
+  assign write_bit = bit_copy_q;
   assign write_data = data_q;
 
 endmodule

@@ -195,6 +195,7 @@ module yasso_mrc #(
 
   mrc_key_builder u_key (
     .clk         (clk_core),
+    .rst_n       (rst_n),
     .header      (header),
     .select_flat (select_flat),
     .even_bytes  (even_bytes),
@@ -202,12 +203,12 @@ module yasso_mrc #(
   );
 
   // Update engine
-  logic       mask_active;
-  logic [6:0] mask_rule;
-  logic [1:0] write_go;
-  logic [8:0] write_row;
-  logic [5:0] write_bit;
-  logic [7:0] write_data;
+  logic        mask_active;
+  logic [6:0]  mask_rule;
+  logic [1:0]  write_go;
+  logic [8:0]  write_row;
+  logic [23:0] write_bit;
+  logic [7:0]  write_data;
 
   mrc_update_engine #(
     .NUM_RULES (NUM_RULES)
@@ -237,17 +238,17 @@ module yasso_mrc #(
     .write_data           (write_data)
   );
 
-  // Memory BIST
-  logic       bist_en;
-  logic       bist_men;
-  logic       bist_wen;
-  logic       bist_ren;
-  logic [8:0] bist_addr;
-  logic [1:0] bist_din;
-  logic [1:0] bist_mask;
-  logic       bist_compare;
-  logic [1:0] bist_expect;
-  logic       bist_clear;
+  // Memory BIST, macro pins copied per channel
+  logic [3:0]  bist_en;
+  logic [3:0]  bist_men;
+  logic [3:0]  bist_wen;
+  logic [3:0]  bist_ren;
+  logic [35:0] bist_addr;
+  logic [7:0]  bist_din;
+  logic [7:0]  bist_mask;
+  logic        bist_compare;
+  logic [1:0]  bist_expect;
+  logic        bist_clear;
 
   mrc_bist_ctrl u_bist (
     .clk          (clk_core),
@@ -276,10 +277,12 @@ module yasso_mrc #(
   assign mbist_fail = bist_fail;
 
   // Rule table banks
-  // Bank b holds rules 64*(b/8) to 64*(b/8)+63 for chunk pair b%8.
+  // Bank b holds rules 64*(b/8) to 64*(b/8)+63 for chunk pair b%8, and sits in channel (b%8)/2.
   logic [1023:0] capture_flat;
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
+    localparam int CHANNEL = (b % 8) / 2;
+
     mrc_bank u_bank (
       .clk          (clk_core),
       .rst_n        (rst_n),
@@ -289,15 +292,15 @@ module yasso_mrc #(
       .odd_byte     (odd_bytes[8*(b%8) +: 8]),
       .write_go     (write_go[b/8]),
       .write_row    (write_row),
-      .write_bit    (write_bit),
+      .write_bit    (write_bit[6*CHANNEL +: 6]),
       .write_data   (write_data[b%8]),
-      .bist_en      (bist_en),
-      .bist_men     (bist_men),
-      .bist_wen     (bist_wen),
-      .bist_ren     (bist_ren),
-      .bist_addr    (bist_addr),
-      .bist_din     (bist_din),
-      .bist_mask    (bist_mask),
+      .bist_en      (bist_en[CHANNEL]),
+      .bist_men     (bist_men[CHANNEL]),
+      .bist_wen     (bist_wen[CHANNEL]),
+      .bist_ren     (bist_ren[CHANNEL]),
+      .bist_addr    (bist_addr[9*CHANNEL +: 9]),
+      .bist_din     (bist_din[2*CHANNEL +: 2]),
+      .bist_mask    (bist_mask[2*CHANNEL +: 2]),
       .bist_compare (bist_compare),
       .bist_expect  (bist_expect),
       .bist_clear   (bist_clear),
