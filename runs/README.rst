@@ -28,3 +28,13 @@ the run did not reach that stage. Each run has a record beside this file.
      -
      - 491,054 (synthesis)
      - 46,434 placed
+   * - r02 placement, 128 rules, area fixes
+     - 643cebc / 06229a5
+     - placement
+     - +0.15 placed
+     - 0 placed
+     -
+     -
+     -
+     - 454,960 (synthesis)
+     - 31,172 placed (28,971 at 96 rules)

@@ -82,26 +82,26 @@ to_ns = "workload_end_ns"
 # the TopMetal2 straps beyond the north and south core edges. They move with the
 # floorplan, and the floorplan check holds them to the pins.
 sources.VDD = [
-    ["TopMetal2", 317.90, 8.24],
-    ["TopMetal2", 893.23, 8.24],
-    ["TopMetal2", 1468.56, 8.24],
-    ["TopMetal2", 2043.89, 8.24],
-    ["TopMetal2", 2619.22, 8.24],
-    ["TopMetal2", 317.90, 1949.80],
-    ["TopMetal2", 893.23, 1949.80],
-    ["TopMetal2", 1468.56, 1949.80],
-    ["TopMetal2", 2043.89, 1949.80],
-    ["TopMetal2", 2619.22, 1949.80],
+    ["TopMetal2", 316.13, 8.24],
+    ["TopMetal2", 887.90, 8.24],
+    ["TopMetal2", 1459.68, 8.24],
+    ["TopMetal2", 2031.46, 8.24],
+    ["TopMetal2", 2603.23, 8.24],
+    ["TopMetal2", 316.13, 1938.46],
+    ["TopMetal2", 887.90, 1938.46],
+    ["TopMetal2", 1459.68, 1938.46],
+    ["TopMetal2", 2031.46, 1938.46],
+    ["TopMetal2", 2603.23, 1938.46],
 ]
 sources.VSS = [
-    ["TopMetal2", 317.90, 22.24],
-    ["TopMetal2", 893.23, 22.24],
-    ["TopMetal2", 1468.56, 22.24],
-    ["TopMetal2", 2043.89, 22.24],
-    ["TopMetal2", 2619.22, 22.24],
-    ["TopMetal2", 317.90, 1935.80],
-    ["TopMetal2", 893.23, 1935.80],
-    ["TopMetal2", 1468.56, 1935.80],
-    ["TopMetal2", 2043.89, 1935.80],
-    ["TopMetal2", 2619.22, 1935.80],
+    ["TopMetal2", 316.13, 22.24],
+    ["TopMetal2", 887.90, 22.24],
+    ["TopMetal2", 1459.68, 22.24],
+    ["TopMetal2", 2031.46, 22.24],
+    ["TopMetal2", 2603.23, 22.24],
+    ["TopMetal2", 316.13, 1924.46],
+    ["TopMetal2", 887.90, 1924.46],
+    ["TopMetal2", 1459.68, 1924.46],
+    ["TopMetal2", 2031.46, 1924.46],
+    ["TopMetal2", 2603.23, 1924.46],
 ]

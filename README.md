@@ -8,23 +8,25 @@ gives the replicator the match vector of up to 128 ternary rules, the first
 match, the match count and the union of the matched rules' tool-port masks.
 It is one flat block, `yasso_mrc`, on IHP SG13G2.
 
-![Placed layout, run r01](runs/r01_placed.png)
+![Placed layout, run r02](runs/r02_placed.png)
 
 ## Targets and results
 
-Figures come from the runs named; the layout figures are from run r01 (RTL at
-commit baf04be, flow at 06229a5), the bench figures from commit d925a1e.
+Figures come from the runs named. The layout figures are from run r02 (RTL at
+commit 643cebc, flow at 06229a5) unless the row names r01; the bench figures
+are from commit e78e691.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Key rate | 62.5 Mkeys/s | 62.5 Mkeys/s | bench, test=workload |
 | Latency | at most 10 cycles | 8 cycles | bench, every run |
 | Rule write, idle | at most 600 cycles | 534 cycles | bench, test=rule_write_idle |
-| Outline | 1.5:1, 53% utilization | 2937.12 x 1958.04 um die, 53.0% | r01 |
-| Placed slack, slow, func | no worse than -0.4 ns | +0.21 ns | r01 |
-| Read capture slack at placement | 0.3 ns | 0.49 ns | r01 |
+| Outline | 1.5:1, 53% utilization | die 2919.36 x 1946.70 um, core 2858.88 x 1886.22 um at 53.0% | r02 |
+| Placed slack, slow, func | no worse than -0.4 ns | +0.15 ns | r02 |
+| Read capture slack at placement | 0.3 ns | 0.49 ns | r02 |
 | First global route overflow | none in channels or spine | 0 | r01 |
-| Instances as placed | about 32,000 | 46,434 | r01 |
+| Instances as placed | about 32,000 | 31,172 at 128 rules | r02 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | bench, e78e691 |
 | Setup and hold, all modes and corners | met after routing | not run yet | |
 | Clock insertion / skew | 3.0 ns / 0.6 ns | not built yet | |
 | Static IR drop | 1.6% at the workload's power | not run yet | |
@@ -37,10 +39,13 @@ testbench with its reference model (twelve runs, all passing); constraints for
 `func`, `shift` and `mbist`; the flow through placement and a first global
 route; the CI.
 
-Open: `NUM_RULES` is still 128 while the instance count is over the plan; the
-clock tree, routing, GDS and the full sign-off run; the project's own scan,
-BIST, four-state and clock scripts; mutants (24 of 30 caught, 26 needed). The
-list of failing sign-off items is `signoff/pending`.
+`NUM_RULES` is 128, which places nearest the planned 32,000 instances (run
+r02).
+
+Open: the clock tree, routing, GDS and the full sign-off run; the project's
+own scan, BIST, four-state and clock scripts; the first global route of the
+r02 netlist (r01's had no overflow). The design is not signed off. Failing
+sign-off items are listed in `signoff/pending` as they are found.
 
 ## Building
 
