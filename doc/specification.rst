@@ -254,7 +254,12 @@ macro writes at an edge where a key reads it.
 The engine does not drive the 256 write-side pins of each macro from the
 spine, because those buses do not fit the channels (design review R8). It
 broadcasts narrow fields instead, as does the BIST controller, and the decode
-for each macro's pins sits beside them.
+for each macro's pins sits beside them. The rule bit and the BIST address,
+controls and pattern bits leave their units from four register copies, one
+per channel, each loaded at the same edge as the original, so that one flop
+drives four macros rather than sixteen. The row and the write enables need no
+copies, since they already land in each bank's own ``addr_q``, ``men_q`` and
+``wen_q`` flops, and each data bit serves the two banks of one channel.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +285,7 @@ for each macro's pins sits beside them.
      - ``A_BIST_ADDR``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
        ``A_BIST_EN``
    * - BIST pattern select
-     - 3
+     - 4 (data and mask, for even and odd bits)
      - ``A_BIST_DIN`` and ``A_BIST_BM``, decoded beside the pins
    * - BIST fail, one per macro
      - 16
