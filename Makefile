@@ -1,6 +1,6 @@
 # Yasso-MRC build
 
-NUM_CORES ?= 8
+NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 export FLOW_HOME
@@ -11,8 +11,9 @@ STAMPS := $(WORK)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place flow-place-gp grt cells picture clean-flow FORCE
-all: grt
+.PHONY: all synth floorplan place flow-place-gp cts grt route final gds cells picture clean-flow FORCE
+.PHONY: check-floorplan check-floorplan-bad check-clock check-clock-bad check-trunk check-trunk-bad
+all: gds
 
 # SRAM views
 # The kit's Liberty gives A_DOUT's 64 fF load limit in farads under a
@@ -35,18 +36,22 @@ SYNTH_INPUTS := $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.sv))) $(or $(SDC_F
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
 	flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl
 PLACE_INPUTS := flow/capture.tcl flow/scan_stitch.tcl flow/place_check.tcl
-GRT_INPUTS := flow/fastroute.tcl
+CTS_INPUTS := flow/clock_tree.tcl flow/post_cts.tcl $(or $(SDC_FILE),constraints/yasso_mrc.sdc)
+GRT_INPUTS := flow/fastroute.tcl flow/clock_rules.tcl
 
 define content_stamp
 $(STAMPS)/$(1).sum: FORCE
 	@mkdir -p $$(@D)
-	@(sed -n '1,/^# $(3)/p' flow/config.mk; cat $(2)) | sha256sum > $$@.new
+	@(sed -n '1,/^# $(3)/p' flow/config.mk; cat $(2) /dev/null) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS),Floorplan))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),Placement))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS),Clock tree))
-$(eval $(call content_stamp,grt,$(GRT_INPUTS),End))
+$(eval $(call content_stamp,cts,$(CTS_INPUTS),Global route))
+$(eval $(call content_stamp,grt,$(GRT_INPUTS),Detailed route))
+$(eval $(call content_stamp,route,,Finishing))
+$(eval $(call content_stamp,final,,End))
 
 # Stages
 synth: $(RESULTS)/1_synth.odb
@@ -65,14 +70,78 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
 grt: $(RESULTS)/5_1_grt.odb
-$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum $(RESULTS)/3_place.odb
-	$(ORFS) do-cts do-5_1_grt
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+# Detailed route and filler cells
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist and parasitics, then the GDS
+final: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.odb: $(STAMPS)/final.sum $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 # Restart from a stage, whatever has changed
 redo-%:
 	rm -f $(STAMPS)/$*.sum
 	$(MAKE) $*
+
+redo-gds:
+	rm -f $(RESULTS)/6_final.gds
+	$(MAKE) gds
+
+# Floorplan and scan targets on the placed database, and the same check on a
+# copy with bank 3 moved off its row, which must fail on macro_rows
+PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
+check-floorplan:
+	FLOORPLAN_ODB=$(PLACED_ODB) FLOW_CONFIG=flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan-bad:
+	FLOORPLAN_ODB=$(PLACED_ODB) BAD_ODB=$(WORK)/moved_macro.odb openroad -exit -no_init tests/cases/moved_macro.tcl
+	! FLOORPLAN_ODB=$(WORK)/moved_macro.odb FLOW_CONFIG=flow/config.mk openroad -exit -no_init \
+		scripts/check_floorplan.tcl > $(WORK)/moved_macro.log
+	cat $(WORK)/moved_macro.log
+	grep -q '^FAIL macro_rows:' $(WORK)/moved_macro.log
+
+# Clock insertion, skew and macro offset, one session a corner, and the same
+# check on a copy with one macro pair clocked late, which must fail on
+# macro_offset at the slow corner
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_CORNERS := slow typ fast
+check-clock:
+	status=0; for corner in $(CLOCK_CORNERS); do \
+		CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner openroad -exit -no_init scripts/check_clock.tcl || status=1; \
+	done; exit $$status
+
+check-clock-bad:
+	CLOCK_ODB=$(RESULTS)/4_cts.odb BAD_ODB=$(WORK)/late_macro_clock.odb openroad -exit -no_init tests/cases/late_macro_clock.tcl
+	! CLOCK_ODB=$(WORK)/late_macro_clock.odb CLOCK_CORNER=slow openroad -exit -no_init \
+		scripts/check_clock.tcl > $(WORK)/late_macro_clock.log
+	cat $(WORK)/late_macro_clock.log
+	grep -q '^FAIL macro_offset/slow:' $(WORK)/late_macro_clock.log
+
+# Clock trunk width on the routed database, and the same check on a copy with
+# one trunk net rerouted at minimum width, which must fail on that net
+ROUTED_ODB ?= $(RESULTS)/6_final.odb
+check-trunk:
+	TRUNK_ODB=$(ROUTED_ODB) openroad -exit -no_init scripts/check_trunk.tcl
+
+check-trunk-bad:
+	TRUNK_ODB=$(ROUTED_ODB) BAD_ODB=$(WORK)/narrow_trunk.odb openroad -exit -no_init tests/cases/narrow_trunk.tcl
+	! TRUNK_ODB=$(WORK)/narrow_trunk.odb openroad -exit -no_init scripts/check_trunk.tcl > $(WORK)/narrow_trunk.log
+	cat $(WORK)/narrow_trunk.log
+	grep -q '^FAIL trunk_width/clk_core_trunk:' $(WORK)/narrow_trunk.log
 
 # Cells by unit at synthesis
 cells: $(RESULTS)/1_synth.odb
@@ -80,7 +149,7 @@ cells: $(RESULTS)/1_synth.odb
 
 # Layout picture of the latest stage
 picture:
-	PICTURE_ODB=$(lastword $(wildcard $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb $(RESULTS)/5_1_grt.odb)) \
+	PICTURE_ODB=$(lastword $(wildcard $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/6_final.odb)) \
 	PICTURE_BOXES=$(WORK)/layout.txt openroad -exit -no_init flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(WORK)/layout.txt $(WORK)/layout.png
 

@@ -52,8 +52,19 @@ set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_clock -max 9.0 $register_outputs
 set_output_delay {*}$reg_clock -min 0.0 $register_outputs
 
+# Scan controls
+# test_mode and scan_en change only in scan shift, and sign-off times them
+# there at half the 40 ns shift period, so -12 ns (8 - 20) gives them that
+# budget on the 8 ns core clock. At 4 ns repair would chase a functional
+# budget across their whole fan-out that no mode asks for. Hold keeps 0 ns,
+# as in shift. A multicycle path would lose to the crossing bounds below on
+# the clk_reg flops.
+set shift_controls [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_clock -max -12.0 $shift_controls
+set_input_delay {*}$core_clock -min 0.0 $shift_controls
+
 # Test pins, half a period on clk_core (chains 0 to 6 and BIST)
-set core_test_inputs [get_ports {test_mode scan_en mbist_en mbist_start scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_test_inputs [get_ports {mbist_en mbist_start scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_clock -max 4.0 $core_test_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_test_inputs
 set core_test_outputs [get_ports {mbist_done mbist_fail scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]

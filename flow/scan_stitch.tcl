@@ -110,20 +110,32 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
   }
   if {$driver ne "" && [[sta::find_liberty_cell [[$driver getMaster] getName]] is_buffer]} {
+    set tied [[$driver findITerm A] getNet]
+    [$driver findITerm A] disconnect
     [$driver findITerm A] connect $source
   } else {
-    # The tie goes with its net, which would otherwise be a second driver of
-    # the port's name in the written netlist.
     set tied [$port getNet]
     $port disconnect
     $port connect $source
-    foreach iterm [$tied getITerms] {
-      if {![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-        error "scan_out\[$chain\] drives [[$iterm getInst] getName] in the RTL"
+  }
+
+  # The tie goes with its net once nothing else reads it. Left in place it
+  # would drive a net of the port's name, a second driver of scan_out in the
+  # written netlist.
+  if {$tied ne "NULL"} {
+    set loads [lmap iterm [$tied getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} continue
+      set iterm
+    }]
+    if {![llength $loads] && ![llength [$tied getBTerms]]} {
+      foreach iterm [$tied getITerms] {
+        if {![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+          error "scan_out\[$chain\] was driven by [[$iterm getInst] getName] in the RTL"
+        }
+        odb::dbInst_destroy [$iterm getInst]
       }
-      odb::dbInst_destroy [$iterm getInst]
+      odb::dbNet_destroy $tied
     }
-    odb::dbNet_destroy $tied
   }
   puts "Scan: chain $chain, [llength $flops] flops"
 }

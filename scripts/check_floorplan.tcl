@@ -4,22 +4,8 @@ set odb_file [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) :
 set config_file [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
 set signoff_file [expr {[info exists ::env(SIGNOFF_CONFIG)] ? $::env(SIGNOFF_CONFIG) : "signoff/yasso_mrc.toml"}]
 
-set ::passed 0
-set ::failed 0
-proc judge {item ok detail} {
-    if {$ok} {
-        incr ::passed
-        puts "PASS $item: $detail"
-    } else {
-        incr ::failed
-        puts "FAIL $item: $detail"
-    }
-}
-
-proc finish {} {
-    puts "check_floorplan: $::passed items pass, $::failed fail"
-    exit [expr {$::failed > 0 || $::passed == 0}]
-}
+set ::check_name check_floorplan
+source [file join [file dirname [info script]] check_common.tcl]
 
 if {$odb_file eq "" || ![file exists $odb_file]} {
     judge database 0 "no placed database at '$odb_file' (set FLOORPLAN_ODB)"

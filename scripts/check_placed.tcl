@@ -3,22 +3,8 @@
 set odb_file [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : ""}]
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/yasso_mrc.sdc"}]
 
-set ::passed 0
-set ::failed 0
-proc judge {item ok detail} {
-    if {$ok} {
-        incr ::passed
-        puts "PASS $item: $detail"
-    } else {
-        incr ::failed
-        puts "FAIL $item: $detail"
-    }
-}
-
-proc finish {} {
-    puts "check_placed: $::passed items pass, $::failed fail"
-    exit [expr {$::failed > 0 || $::passed == 0}]
-}
+set ::check_name check_placed
+source [file join [file dirname [info script]] check_common.tcl]
 
 if {$odb_file eq "" || ![file exists $odb_file]} {
     judge database 0 "no placed database at '$odb_file' (set PLACED_ODB)"
