@@ -41,7 +41,7 @@ dict for {pair iterms} $pairs {
   }
   set net [odb::dbNet_create $block clk_core_macro_$pair]
   $net setSigType CLOCK
-  set inst [odb::dbInst_create $block $buffer_master clk_core_macro_$pair]
+  set inst [odb::dbInst_create $block $buffer_master clk_core_pair_$pair]
   $inst setLocation [expr {$sum_x / [llength $iterms] - [$buffer_master getWidth] / 2}] \
     [expr {$sum_y / [llength $iterms]}]
   $inst setPlacementStatus PLACED
@@ -207,7 +207,7 @@ for {set round 1} {$round <= 10} {incr round} {
     lassign [$root getAvgXY] found x y
     insert_buffer -buffer_cell $chosen -load_pins [pin_of $root] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clk_core_delay -net_name clk_core_delay
+      -buffer_name clk_core_delay -net_name clk_core_delayed
     incr inserted
     set changed 1
   }
@@ -222,6 +222,17 @@ if {$changed} {
 }
 puts [format "Clock balance: target %.3f ns from %s, %d delay cells in %d rounds" \
   $target $latest $inserted $round]
+
+# insert_buffer numbers the new nets from the buffer's name, so a net can take
+# the name of another delay cell, which a Verilog netlist cannot hold.
+set renamed 0
+foreach net [$block getNets] {
+  if {[string match *clk_core_delay* [$net getName]] && ![string match *clk_core_delayed* [$net getName]]} {
+    $net rename "clk_core_balance_net_$renamed"
+    incr renamed
+  }
+}
+puts "Clock balance: $renamed delay nets renamed"
 
 detailed_placement
 estimate_parasitics -placement

@@ -74,7 +74,7 @@ reason = "test_mode bypasses the reset synchronizers so the tester drives every 
 
 # Power at the peak workload
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
