@@ -38,3 +38,13 @@ the run did not reach that stage. Each run has a record beside this file.
      -
      - 454,960 (synthesis)
      - 31,172 placed (28,971 at 96 rules)
+   * - r03 first pass to GDS
+     - 643cebc / 1dad39c
+     - GDS, sign-off in progress
+     - -1.23 sign-off (func, slow)
+     - 70 endpoints, -31.05
+     - -0.031 sign-off (fast)
+     - 0
+     - 0 (router)
+     -
+     - 33,103 without fill

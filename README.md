@@ -14,7 +14,7 @@ It is one flat block, `yasso_mrc`, on IHP SG13G2.
 
 Figures come from the runs named. The layout figures are from run r02 (RTL at
 commit 643cebc, flow at 06229a5) unless the row names r01; the bench figures
-are from commit e78e691.
+are from commit e78e691. Routed figures are from run r03 (RTL 643cebc, flow 1dad39c).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,8 +27,10 @@ are from commit e78e691.
 | First global route overflow | none in channels or spine | 0 | r01 |
 | Instances as placed | about 32,000 | 31,172 at 128 rules | r02 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | bench, e78e691 |
-| Setup and hold, all modes and corners | met after routing | not run yet | |
-| Clock insertion / skew | 3.0 ns / 0.6 ns | not built yet | |
+| Setup and hold, all modes and corners | met after routing | setup -1.234 ns (slow), hold -0.031 ns (fast) | r03, sign-off |
+| Router DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antennas | r03, sign-off |
+| Clock insertion / skew | 3.0 ns / 0.6 ns | 1.500 / 0.382 ns slow, 0.651 / 0.166 ns fast | r03 |
+| Macro clock pins early | 0.2 to 0.4 ns at slow | 0.178 to 0.279 ns | r03 |
 | Static IR drop | 1.6% at the workload's power | not run yet | |
 | Current density | 70% of 60% of the DC limit | not run yet | |
 
@@ -42,10 +44,18 @@ route; the CI.
 `NUM_RULES` is 128, which places nearest the planned 32,000 instances (run
 r02).
 
-Open: the clock tree, routing, GDS and the full sign-off run; the project's
-own scan, BIST, four-state and clock scripts; the first global route of the
-r02 netlist (r01's had no overflow). The design is not signed off. Failing
-sign-off items are listed in `signoff/pending` as they are found.
+The first pass to GDS (run r03) routed with no router violations, no
+antenna faults and a passing LVS, and its clock tree meets the insertion and
+skew limits at both corners.
+
+Open: setup and hold after routing, slew and capacitance, the slow-corner
+macro clock offset, clock trunk width at pin access, the parasitics of the
+macro clock nets, and every check that reads the final netlist (equivalence,
+structure, crossings, gate simulation, power, IR), which r03 could not run
+because of a net name that the flow now avoids. DRC had not finished when r03
+was recorded. The project's scan shift, memory BIST and four-state
+simulations on the final netlist are not written yet. The design is not
+signed off; `signoff/pending` lists every open item with its figure.
 
 ## Building
 
@@ -55,7 +65,8 @@ SG13G2 kit under `$PDK_ROOT`. The project also needs `signoff`, the sign-off
 command installed on the machine; only its SIGNOFF PASS counts as signed off.
 
     bash .ci/run                 # the test command: bench, flow to global placement, checks
-    make grt NUM_CORES=8         # synthesis, floorplan, placement, first global route
+    make gds NUM_CORES=8         # every stage to GDS; make synth, floorplan, place, cts, grt, route, final
+    make check-clock check-trunk # the project's clock checks on the final database
     make cells                   # cells by unit at synthesis
     signoff run signoff/yasso_mrc.toml --only design,bench
 
