@@ -51,7 +51,7 @@ $(eval $(call content_stamp,place,$(PLACE_INPUTS),Clock tree))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),Global route))
 $(eval $(call content_stamp,grt,$(GRT_INPUTS),Detailed route))
 $(eval $(call content_stamp,route,,Finishing))
-$(eval $(call content_stamp,final,,End))
+$(eval $(call content_stamp,final,flow/final_names.tcl,End))
 
 # Stages
 synth: $(RESULTS)/1_synth.odb

@@ -83,3 +83,4 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Decap cells break M1.b next to routed wires, so the rows are filled with
 # plain filler cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl

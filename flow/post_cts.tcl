@@ -223,16 +223,6 @@ if {$changed} {
 puts [format "Clock balance: target %.3f ns from %s, %d delay cells in %d rounds" \
   $target $latest $inserted $round]
 
-# insert_buffer numbers the new nets from the buffer's name, so a net can take
-# the name of another delay cell, which a Verilog netlist cannot hold.
-set renamed 0
-foreach net [$block getNets] {
-  if {[string match *clk_core_delay* [$net getName]] && ![string match *clk_core_delayed* [$net getName]]} {
-    $net rename "clk_core_balance_net_$renamed"
-    incr renamed
-  }
-}
-puts "Clock balance: $renamed delay nets renamed"
 
 detailed_placement
 estimate_parasitics -placement
