@@ -155,3 +155,40 @@ picture:
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS)
+
+# Own simulations on the final netlist
+# Each check also runs once on a bad input, which must fail: chain 3 cut at
+# its first link, an SRAM model with one stuck bit, and an RTL copy whose BIST
+# controller leaves done_q out of its reset.
+SIM_NETLIST ?= $(RESULTS)/6_final.v
+SIM_WORK := build/own_sim
+.PHONY: sim-scan sim-scan-bad sim-mbist sim-mbist-bad sim-four-state sim-four-state-bad
+sim-scan:
+	NETLIST=$(SIM_NETLIST) SIM_DIR=$(SIM_WORK)/scan scripts/sim/scan_shift.sh
+
+sim-scan-bad:
+	mkdir -p $(SIM_WORK)/cases
+	tests/cases/broken_scan_link.sh $(SIM_NETLIST) $(SIM_WORK)/cases/broken_scan_link.v
+	! NETLIST=$(SIM_WORK)/cases/broken_scan_link.v SIM_DIR=$(SIM_WORK)/scan_bad \
+		scripts/sim/scan_shift.sh > $(SIM_WORK)/broken_scan_link.log
+	cat $(SIM_WORK)/broken_scan_link.log
+	grep -q '^FAIL shift/chain3:' $(SIM_WORK)/broken_scan_link.log
+
+sim-mbist:
+	NETLIST=$(SIM_NETLIST) SIM_DIR=$(SIM_WORK)/mbist scripts/sim/mbist.sh
+
+sim-mbist-bad:
+	! NETLIST=$(SIM_NETLIST) SIM_DIR=$(SIM_WORK)/mbist_bad SRAM_MODEL=tests/cases/faulty_sram.v \
+		scripts/sim/mbist.sh > $(SIM_WORK)/faulty_sram.log
+	cat $(SIM_WORK)/faulty_sram.log
+	grep -q '^FAIL mbist_fail: 1' $(SIM_WORK)/faulty_sram.log
+
+sim-four-state:
+	RTL_DIR=rtl SIM_DIR=$(SIM_WORK)/four_state scripts/sim/four_state.sh
+
+sim-four-state-bad:
+	tests/cases/no_done_reset.sh rtl $(SIM_WORK)/cases/no_done_reset
+	! RTL_DIR=$(SIM_WORK)/cases/no_done_reset SIM_DIR=$(SIM_WORK)/four_state_bad \
+		scripts/sim/four_state.sh > $(SIM_WORK)/no_done_reset.log
+	cat $(SIM_WORK)/no_done_reset.log
+	grep -q '^FAIL known/mbist_done:' $(SIM_WORK)/no_done_reset.log

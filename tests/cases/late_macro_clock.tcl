@@ -27,7 +27,7 @@ foreach step {1 2} {
     set delay [odb::dbInst_create $block $delay_master late_macro_clock_$step]
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
-    set net [odb::dbNet_create $block late_macro_clock_$step]
+    set net [odb::dbNet_create $block late_macro_clock_net_$step]
     $net setSigType CLOCK
     [$delay findITerm A] connect $source
     [$delay findITerm X] connect $net
