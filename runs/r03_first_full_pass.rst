@@ -68,5 +68,10 @@ Failed or could not run:
   banks 4 and 12 (366.5 fF against 300), and fan-out 16 on the root buffer of
   ``clk_reg``.
 
-Not run yet: DRC and the release of the remaining checks, and the project's
-own scan shift, memory BIST and four-state simulations on the final netlist.
+The project's own simulations ran on this run's final netlist, in Icarus,
+with the clashing instance names renamed in a copy: the scan shift passes on
+all eight chains (718 or 719 flops on ``clk_core``, 85 on ``clk_reg``), a full
+memory BIST run ends 11,268 edges after its start with ``mbist_fail`` low, and
+the four-state RTL run shows no unknown output after reset.
+
+Not run yet when this was recorded: DRC.
