@@ -48,3 +48,13 @@ the run did not reach that stage. Each run has a record beside this file.
      - 0 (router)
      -
      - 33,103 without fill
+   * - r04 rebuild from the tree
+     - 643cebc / a665bc4
+     - GDS, sign-off without decks
+     - -1.126 sign-off (func, slow)
+     - 57 endpoints, -23.6
+     - -0.016 sign-off (fast)
+     - 0
+     - not run (r03 deck: 85)
+     - 669,570
+     - 

@@ -30,11 +30,12 @@ are from commit e78e691. Routed figures are from run r03 (RTL 643cebc, flow 1dad
 | Memory BIST, final netlist | passes; fails on a faulty macro | pass, 11,268 edges; faulty model fails | r03, `make sim-mbist` |
 | Outputs known after reset (Icarus) | no X or Z | 13 of 13 | `make sim-four-state` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | bench, e78e691 |
-| Setup and hold, all modes and corners | met after routing | setup -1.234 ns (slow), hold -0.031 ns (fast) | r03, sign-off |
+| Setup and hold, all modes and corners | met after routing | setup -1.126 ns (slow), hold -0.016 ns (fast) | r04, sign-off |
 | Router DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antennas | r03, sign-off |
 | Clock insertion / skew | 3.0 ns / 0.6 ns | 1.500 / 0.382 ns slow, 0.651 / 0.166 ns fast | r03 |
 | Macro clock pins early | 0.2 to 0.4 ns at slow | 0.178 to 0.279 ns | r03 |
-| Static IR drop | 1.6% at the workload's power | not run yet | |
+| Power, peak workload | | 183.7 mW | r04, sign-off |
+| Static IR drop | 1.6% at the workload's power | 0.568% | r04, sign-off |
 | Current density | 70% of 60% of the DC limit | not run yet | |
 
 ## What is closed and what is open
@@ -52,11 +53,10 @@ antenna faults and a passing LVS, and its clock tree meets the insertion and
 skew limits at both corners.
 
 Open: setup and hold after routing, slew and capacitance, the slow-corner
-macro clock offset, clock trunk width at pin access, the parasitics of the
-macro clock nets, and every check that reads the final netlist (equivalence,
-structure, crossings, gate simulation, power, IR), which r03 could not run
-because of a net name that the flow now avoids. DRC had not finished when r03
-was recorded. The design is not
+macro clock offset, clock trunk width at pin access, DRC (TopMetal2 spacing and off-grid supply pins on r03), and the current
+density check. Run r04 rebuilt the layout from the tree with clean net names,
+and the checks that read the final netlist (equivalence, RTL match,
+structure, crossings, gate simulation, power, IR) then passed. The design is not
 signed off; `signoff/pending` lists every open item with its figure.
 
 ## Building
