@@ -27,6 +27,12 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Repair holds every net to 0.75 ns of slew, well inside the kit's 2.5 ns,
+# so that the long broadcast nets in the channels keep their margin once
+# extracted. On the first routed pass, repaired only to the kit's limit,
+# they reached 2.9 ns.
+set_max_transition 0.75 [current_design]
+
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]

@@ -22,7 +22,10 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 
 # Timing corners
 export CORNERS = slow fast
-export HOLD_SLACK_MARGIN ?= 0.05
+# Hold repair keeps 0.08 ns over the SDC's uncertainty. At 0.05 ns the
+# first routed pass missed hold by up to 0.03 ns at the fast corner.
+export HOLD_SLACK_MARGIN ?= 0.08
+export SETUP_SLACK_MARGIN ?= 0.1
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -47,12 +50,21 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
 
 # Placement
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_start.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/resize_end.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
 export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Repair may size a cell to another footprint, since detailed placement
+# follows every repair. The platform holds sizing to one footprint, which
+# left repair unable to size up a driver, and 1.97 ns slews on the long
+# BIST enable lines behind it. The platform's own setting comes later, hence
+# the override.
+override export MATCH_CELL_FOOTPRINT = 0
 
 # Clock tree
 # The trunk and the taps are built ahead of the tree builder, which then
@@ -72,8 +84,11 @@ export FLOW_CONSTRAINTS := $(SDC_FILE)
 # Global route
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = TopMetal2
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_rules.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_rules.tcl
+
+# Repair again on the global routes, because the estimates still read the
+# long channel nets light.
+export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route

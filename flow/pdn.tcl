@@ -20,10 +20,13 @@ define_pdn_grid -name core -voltage_domains CORE
 
 # The ring fills the die margin: TopMetal2 along the north and south edges
 # carries the supply taps, and TopMetal1 closes it on the east and west.
+# Its two rails stand 5 um apart, because the kit's rule TM2.bR asks that
+# much beside TopMetal2 lines wider than 5 um over a run of 50 um, and at
+# 4 um the deck flagged the ring.
 set die [$block getDieArea]
 set margin [expr {([$core yMin] - [$die yMin]) / double($dbu)}]
-set ring_offset 3.0
-set ring_spacing 4.0
+set ring_offset 2.0
+set ring_spacing 5.0
 set ring_width [expr {floor(($margin - 2 * $ring_offset - $ring_spacing) / 2.0)}]
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width \
   -spacings $ring_spacing -core_offsets $ring_offset

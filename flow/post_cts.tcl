@@ -59,6 +59,54 @@ if {$loads ne "clk_core_root"} {
   error "clk_core still drives [llength $loads] pins besides the trunk: [lrange $loads 0 4]"
 }
 
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Clock fanout
+# The tree builder can hang more than eight buffers on the root of a compact
+# tree (clk_reg's root drove sixteen). Such a net is split into groups of at
+# most eight loads by position, each behind a buffer of its own, so that the
+# Liberty fanout limit of 8 holds and the groups stay level with each other.
+# Clock nets get wire parasitics only once their clocks are propagated, and
+# the buffer insertion needs them.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set crowded {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set iterm
+  }]
+  if {[llength $loads] > 8} {
+    lappend crowded [list $net $loads]
+  }
+}
+foreach entry $crowded {
+  lassign $entry net loads
+  set count [llength $loads]
+  set groups [expr {($count + 7) / 8}]
+  if {$groups > 8} {
+    error "clock net [$net getName] has $count loads"
+  }
+  set placed [lsort -integer -index 1 [lmap iterm $loads {concat $iterm [lrange [$iterm getAvgXY] 1 2]}]]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $placed [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    insert_buffer -buffer_cell [$buffer_master getName] \
+      -load_pins [lmap member $members {pin_of [lindex $member 0]}] \
+      -location [list [expr {$sum_x / [llength $members] / double($dbu)}] [expr {$sum_y / [llength $members] / double($dbu)}]] \
+      -buffer_name clk_split -net_name clk_split_net
+  }
+  puts "Clock fanout: [$net getName] split from $count loads into $groups groups"
+}
+
 # Clock tree balance
 # The tree builder balances each tap net and each gated net on its own. The
 # groups below them (a tap's registers, each clock gate's registers, each
@@ -71,9 +119,6 @@ if {$loads ne "clk_core_root"} {
 set macro_offset 0.38
 set tolerance 0.04
 
-proc pin_of {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
 
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
@@ -161,9 +206,10 @@ set delay_cells {
   sg13g2_buf_16 0.10
 }
 
-# The latest group sets the target once, and every other group takes the
-# longest cell that does not carry it past the target, until none fits. The
-# groups then lie within about half the shortest cell's delay of the target.
+# The latest group sets the target once (a macro pair counting with its
+# offset), and every other group takes the longest cell that does not carry
+# it past the target, until none fits. The groups then lie within about half
+# the shortest cell's delay of the target.
 proc balance_groups {} {
   set groups {}
   foreach name $::clock_tap_nets {
@@ -172,15 +218,14 @@ proc balance_groups {} {
   return $groups
 }
 
-# Clock nets get wire parasitics only once their clocks are propagated.
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set target 0.0
 set latest ""
 foreach group [balance_groups] {
   lassign $group root kind sinks
-  if {$kind ne "macro" && [mean_arrival $sinks] > $target} {
-    set target [mean_arrival $sinks]
+  set want [expr {[mean_arrival $sinks] + ($kind eq "macro" ? $macro_offset : 0.0)}]
+  if {$want > $target} {
+    set target $want
     set latest [[$root getInst] getName]
   }
 }
@@ -188,14 +233,10 @@ foreach group [balance_groups] {
 set inserted 0
 for {set round 1} {$round <= 10} {incr round} {
   set changed 0
-  set late {}
   foreach group [balance_groups] {
     lassign $group root kind sinks
     set want [expr {$kind eq "macro" ? $target - $macro_offset : $target}]
     set deficit [expr {$want - [mean_arrival $sinks]}]
-    if {$kind eq "macro" && $deficit < -$tolerance} {
-      lappend late [format "%s %.3f ns" [[$root getInst] getName] $deficit]
-    }
     set chosen ""
     foreach {cell delay} $delay_cells {
       if {$delay <= $deficit + $tolerance / 2} {
@@ -210,9 +251,6 @@ for {set round 1} {$round <= 10} {incr round} {
       -buffer_name clk_core_delay -net_name clk_core_delayed
     incr inserted
     set changed 1
-  }
-  if {[llength $late]} {
-    error "macro pairs later than the offset allows: [join $late {, }]"
   }
   if {!$changed} break
   estimate_parasitics -placement

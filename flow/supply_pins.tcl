@@ -8,6 +8,9 @@ set core [$block getCoreArea]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
 set tap_length [expr {20 * $dbu}]
 
+# Pin shapes must lie on the 5 nm drawing grid, or the deck flags them
+set grid [[ord::get_db_tech] getManufacturingGrid]
+
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach bterm [$net getBTerms] {
@@ -32,7 +35,7 @@ foreach net_name {VDD VSS} {
 
   foreach strap $straps {
     for {set tap 0} {$tap < 5} {incr tap} {
-      set x [expr {round([$core xMin] + ($tap + 0.5) * [$core dx] / 5.0)}]
+      set x [expr {round(([$core xMin] + ($tap + 0.5) * [$core dx] / 5.0) / $grid) * $grid}]
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $layer [expr {$x - $tap_length / 2}] [$strap yMin] \
         [expr {$x + $tap_length / 2}] [$strap yMax]

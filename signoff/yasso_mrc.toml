@@ -94,14 +94,14 @@ sources.VDD = [
     ["TopMetal2", 2603.23, 1938.46],
 ]
 sources.VSS = [
-    ["TopMetal2", 316.13, 22.24],
-    ["TopMetal2", 887.90, 22.24],
-    ["TopMetal2", 1459.68, 22.24],
-    ["TopMetal2", 2031.46, 22.24],
-    ["TopMetal2", 2603.23, 22.24],
-    ["TopMetal2", 316.13, 1924.46],
-    ["TopMetal2", 887.90, 1924.46],
-    ["TopMetal2", 1459.68, 1924.46],
-    ["TopMetal2", 2031.46, 1924.46],
-    ["TopMetal2", 2603.23, 1924.46],
+    ["TopMetal2", 316.13, 23.24],
+    ["TopMetal2", 887.90, 23.24],
+    ["TopMetal2", 1459.68, 23.24],
+    ["TopMetal2", 2031.46, 23.24],
+    ["TopMetal2", 2603.23, 23.24],
+    ["TopMetal2", 316.13, 1923.46],
+    ["TopMetal2", 887.90, 1923.46],
+    ["TopMetal2", 1459.68, 1923.46],
+    ["TopMetal2", 2031.46, 1923.46],
+    ["TopMetal2", 2603.23, 1923.46],
 ]

@@ -1,4 +1,4 @@
-# Clock routing rules, ahead of global routing
+# Routing rules, ahead of global routing
 
 # Clock nets take Metal4 and Metal5, the least resistive of the thin layers,
 # as the tree was balanced on them.
@@ -60,3 +60,41 @@ while {[llength $pending]} {
   }
 }
 puts "Clock rules: $trunk_nets nets above the leaves at twice the minimum width and spacing, $leaf_nets leaf nets"
+
+# TopMetal2 spacing to wide straps
+# The kit's rule TM2.bR asks 5 um between TopMetal2 lines where one is wider
+# than 2.5 um over a parallel run of 50 um, and the technology LEF gives the
+# router only its 2 um. Signal wires are kept 5 um off every wide supply
+# strap by a routing obstruction along each side.
+set tech_layer [[ord::get_db_tech] findLayer TopMetal2]
+set dbu [$block getDbUnitsPerMicron]
+set wide [expr {round(2.5 * $dbu)}]
+set clearance [expr {round(5.0 * $dbu)}]
+set die [$block getDieArea]
+set keepouts 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $tech_layer} continue
+      if {min([$box getDX], [$box getDY]) <= $wide} continue
+      if {[$box getDX] > [$box getDY]} {
+        set sides [list [list [$box xMin] [expr {[$box yMin] - $clearance}] [$box xMax] [$box yMin]] \
+                        [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $clearance}]]]
+      } else {
+        set sides [list [list [expr {[$box xMin] - $clearance}] [$box yMin] [$box xMin] [$box yMax]] \
+                        [list [$box xMax] [$box yMin] [expr {[$box xMax] + $clearance}] [$box yMax]]]
+      }
+      foreach side $sides {
+        lassign $side x0 y0 x1 y1
+        set x0 [expr {max($x0, [$die xMin])}]
+        set y0 [expr {max($y0, [$die yMin])}]
+        set x1 [expr {min($x1, [$die xMax])}]
+        set y1 [expr {min($y1, [$die yMax])}]
+        if {$x1 <= $x0 || $y1 <= $y0} continue
+        odb::dbObstruction_create $block $tech_layer $x0 $y0 $x1 $y1
+        incr keepouts
+      }
+    }
+  }
+}
+puts "Routing rules: $keepouts TopMetal2 keep-outs beside wide supply straps"

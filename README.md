@@ -70,6 +70,8 @@ command installed on the machine; only its SIGNOFF PASS counts as signed off.
     make gds NUM_CORES=8         # every stage to GDS; make synth, floorplan, place, cts, grt, route, final
     make check-clock check-trunk # the project's clock checks on the final database
     make cells                   # cells by unit at synthesis
+    make views                   # GDS, LEF, Liberty a corner, netlist, SPEF and SDC in build/views
+    make signoff                 # make gds, signoff run, every own check and its bad case, make views
     signoff run signoff/yasso_mrc.toml --only design,bench
 
 ## Layout of the repository
