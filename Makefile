@@ -144,6 +144,29 @@ check-trunk-bad:
 	cat $(WORK)/narrow_trunk.log
 	grep -q '^FAIL trunk_width/clk_core_trunk:' $(WORK)/narrow_trunk.log
 
+# Supply current density on the per-segment currents of sign-off's ir check,
+# at 1.25 times the workload's current against 70% of 60% of the technology
+# LEF's DC limit, and the same check on a copy with the busiest VDD segment
+# on TopMetal1 at ten times its current, which must fail on that layer. The
+# widths and cuts come from the layout that sign-off wrote beside its ir files.
+.PHONY: check-current check-current-bad
+CURRENT_DIR ?= build/signoff/yasso_mrc
+CURRENT_WORK ?= build/current
+CURRENT_LEFS := --tech-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(SRAM).lef
+check-current:
+	mkdir -p $(CURRENT_WORK)
+	python3 scripts/check_current.py $(CURRENT_LEFS) --net VDD --net VSS \
+		--report $(CURRENT_WORK)/current_density.rpt $(CURRENT_DIR)
+
+check-current-bad:
+	python3 tests/cases/overloaded_strap.py $(CURRENT_DIR) $(CURRENT_WORK)/overloaded_strap
+	! python3 scripts/check_current.py $(CURRENT_LEFS) --net VDD --net VSS \
+		--def $(CURRENT_DIR)/layout/final.def $(CURRENT_WORK)/overloaded_strap > $(CURRENT_WORK)/overloaded_strap.log
+	cat $(CURRENT_WORK)/overloaded_strap.log
+	grep -q '^FAIL current/VDD/TopMetal1: [0-9.]* mA/um against' $(CURRENT_WORK)/overloaded_strap.log
+
 # Cells by unit at synthesis
 cells: $(RESULTS)/1_synth.odb
 	python3 flow/unit_cells.py $(WORK)/reports/ihp-sg13g2/yasso_mrc/base/synth_stat.txt

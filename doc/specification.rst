@@ -496,10 +496,15 @@ banks. Capture flops and their gates are placed by script next to their
 ``A_DOUT`` pins, and macros, pins and keep-outs are placed by scripts that find
 objects by query.
 
-Pins are kept near the spine so that the zones' logic and clock leaves stay
-compact. The 274 ``hdr_`` pins take 230 um of the west edge at 0.84 um (twice
-the Metal3 pitch), and the 173 ``res_`` pins take 145 um of the east edge, both
-within the spine's 325 um. The ``reg_`` pins are in the north-east corner, the
+The 274 ``hdr_`` pins are spread evenly along the west edge and the 173
+``res_`` pins along the east edge, on the Metal3 tracks from 10 um inside the
+core's corners, with the handshake and metadata pins level with the spine.
+Every register that takes a parser input on its D pin is placed by script in
+the row level with its pin, against the west core edge, so the input stage
+stands along the edge and the key builder sits on the spine between it and
+the channels. Global placement had left the metadata registers, whose
+pipeline runs east, in the middle of the die and 0.2 ns late on their clock
+tree. The ``reg_`` pins are in the north-east corner, the
 clocks and resets at the middle of the north edge, and the test pins at the
 middle of the south edge, wired up the south row's middle gap to the BIST
 controller.
@@ -671,7 +676,9 @@ flops. The leaf trees are built by the tree builder with at most eight sinks a
 buffer, which is also the fan-out limit that sign-off applies to IHP clocks.
 Every clock net above the leaves carries a non-default rule of twice the
 minimum width and spacing (0.40 um and 0.42 um on Metal2 to Metal5) over its
-whole length.
+whole length. A clock net that the tree builder leaves with more than eight
+loads (the ``clk_reg`` root had sixteen) is split by position behind buffers
+of its own.
 
 .. code-block:: text
 
@@ -713,7 +720,10 @@ Power
 
 The supply pins are on TopMetal2 only, at five taps per rail along the north
 edge and five along the south edge, on a 10 um TopMetal2 strap along each edge.
-TopMetal1 stripes run north-south across the whole core, TopMetal2 and Metal5
+The two straps of an edge stand 5 um apart, because the kit's recommended rule
+TM2.bR asks that much beside TopMetal2 lines wider than 5 um over a parallel
+run of 50 um, and signal wires keep the same distance from every wide
+TopMetal2 shape. TopMetal1 stripes run north-south across the whole core, TopMetal2 and Metal5
 stripes east-west, and Metal1 follows the cell rails. ``VDD!`` and
 ``VDDARRAY!`` both join ``VDD``.
 
@@ -774,7 +784,7 @@ their 1893.78 um, drop at their middle:
 
    TopMetal1     = 0.157 A x 0.021 ohm x 1893.78 um / (8 x N x w)
                  = 0.78 V·um / (N x w)
-                 = 7.8 mV with N x w = 100 um (20 stripes of 5 um)
+                 = 7.8 mV with N x w = 100 um (the grid script draws 27 stripes of 3.7 um)
    edge strap    = 78.5 mA per edge / 2840.64 um = 0.0276 mA/um, taps 568 um apart,
                    10 um of TopMetal2 at 0.0145 ohm/sq
                  = 0.0276 mA/um x (568 um)² / 8 x 0.0145 ohm / 10 um  = 1.6 mV
@@ -792,10 +802,16 @@ Current density
 The DC limits come from the platform's technology LEF. The derated limit is 60%
 of them, for 15 years at 125 C, and the design holds 70% of that, so every
 wire and cut is held to 0.42 times the LEF's figure at 1.25 times the
-workload's current. LEF defines a cut layer's figure per square micron of cut
-area, and the file does not say otherwise, so we size to that reading. Read
-per cut instead, the small vias would carry 28 times more, and each count
-below meets both readings.
+workload's current.
+
+The LEF syntax reads a cut layer's figure per square micron of cut area, but
+the kit's figures only make sense per cut. They grow with the cut's size
+(about 11, 8 and 12 mA per square micron of Via1, TopVia1 and TopVia2), and
+one Via1 at 0.4 mA carries what a minimum Metal2 wire does (2 mA/um x
+0.2 um), where the area reading would give it 14 uA. We therefore hold each
+cut to 0.42 times its figure. Read per square micron instead, Via1 to Via4 and
+TopVia1 on the grid would be over that limit, so this reading is an open point
+for the kit's owner to confirm.
 
 .. list-table::
    :header-rows: 1
@@ -803,35 +819,27 @@ below meets both readings.
    * - Layer
      - LEF limit
      - x 0.42
-     - Per minimum cut
    * - Metal1
      - 1 mA/um
      - 0.42 mA/um
-     -
    * - Metal2 to Metal5
      - 2 mA/um
      - 0.84 mA/um
-     -
    * - TopMetal1
      - 15 mA/um
      - 6.3 mA/um
-     -
    * - TopMetal2
      - 16 mA/um
      - 6.72 mA/um
-     -
    * - Via1 to Via4 (0.19 um)
-     - 0.4 mA/um²
-     - 0.168 mA/um²
-     - 6.1 uA
+     - 0.4 mA per cut
+     - 0.168 mA per cut
    * - TopVia1 (0.42 um)
-     - 1.4 mA/um²
-     - 0.588 mA/um²
-     - 104 uA
+     - 1.4 mA per cut
+     - 0.588 mA per cut
    * - TopVia2 (0.9 um)
-     - 10 mA/um²
-     - 4.2 mA/um²
-     - 3.40 mA
+     - 10 mA per cut
+     - 4.2 mA per cut
 
 The current of one rail at 1.25 times the workload is 196 mA, so an even share
 is 19.6 mA for each of the ten taps. We size for twice the even share,
@@ -841,24 +849,24 @@ takes more than its neighbours.
 .. code-block:: text
 
    tap and edge strap   39 mA / 6.72 mA/um        at least 5.8 um, 10 um used (67 mA)
-   stripe end           2 x 196 mA / (2 x 20)     = 9.8 mA
-   TopMetal1 stripe     9.8 mA / 6.3 mA/um        at least 1.6 um, 5 um used (31 mA)
-   TopVia2 at a stripe  9.8 mA / 3.40 mA          at least 3 cuts, 10 fit in 5 x 10 um
+   stripe end           2 x 196 mA / (2 x 20)     = 9.8 mA, with 20 stripes or more
+   TopMetal1 stripe     9.8 mA / 6.3 mA/um        at least 1.6 um, 3.7 um used (23 mA)
+   TopVia2 at a stripe  9.8 mA / 4.2 mA           at least 3 cuts, 6 fit in 3.7 x 10 um
    one macro, one rail  1.25 x 137.8 mW / 16 / 1.2 V  = 9.0 mA
-   TopVia1 per macro    9.0 mA / 104 uA           at least 87 cuts
-   Via4 per macro       9.0 mA / 6.1 uA           at least 1,480 cuts
+   TopVia1 per macro    9.0 mA / 0.588 mA         at least 16 cuts
+   Via4 per macro       9.0 mA / 0.168 mA         at least 54 cuts
 
-A 5 um stripe crossing the 64 ``VDD!`` straps of one strip makes 64 via stacks
-with 15 TopVia1 and 60 Via4 cuts each (960 and 3,840 cuts), and similar
-counts hold for ``VDDARRAY!`` and ``VSS!``. The tightest point is the stack onto
-a 0.44 um Metal1 rail. A fully filled row between two stacks about 142 um apart
-(20 stripes per rail) draws about 62 uA at 1.25 times the logic's average power
-per unit of cell area (estimate). That is well under the rail's 0.185 mA, but
-it needs 11 Via1 cuts, and a 5 um stripe leaves room for 12. Where the
-current-density check finds busier areas, such as the capture flops, the grid
-script halves the stripe pitch there. The check reads sign-off's per-segment
-currents, scales them by 1.25 and holds every wire and cut to the table
-above.
+A stripe crossing the 64 ``VDD!`` straps of one strip makes 64 via stacks,
+each of several TopVia1 and Via4 cuts, far more than the counts above, and the
+same holds for ``VDDARRAY!`` and ``VSS!``. The tightest point is the 0.44 um
+Metal1 rail, which carries 0.185 mA at the limit. A fully filled row between
+two stacks about 142 um apart (20 stripes per rail, fewer than built) draws about 62 uA at 1.25
+times the logic's average power per unit of cell area (estimate).
+
+The check (``make check-current``) reads the per-segment currents of
+sign-off's IR analysis, scales them by 1.25 and holds every wire and cut to the
+table above. Widths and cut counts come from the layout that sign-off wrote
+beside the currents. Its report is a hand-off item.
 
 Test
 ----
@@ -940,5 +948,5 @@ Main figures
      - 10.3 mV of 19.2 mV in the upper grid
      - estimate, measured by sign-off
    * - Current-density sizing
-     - 10 um taps, at least 20 x 5 um stripes per rail
+     - 10 um taps, N x w near 100 um of TopMetal1 stripes per rail
      - technology LEF limits x 0.42
