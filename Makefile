@@ -118,7 +118,7 @@ check-floorplan-bad:
 # Clock insertion, skew and macro offset, one session a corner, and the same
 # check on a copy with one macro pair clocked late, which must fail on
 # macro_offset at the slow corner
-CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_ODB ?= $(ECO_RESULTS)/6_final.odb
 CLOCK_CORNERS := slow typ fast
 check-clock:
 	status=0; for corner in $(CLOCK_CORNERS); do \
@@ -134,7 +134,7 @@ check-clock-bad:
 
 # Clock trunk width on the routed database, and the same check on a copy with
 # one trunk net rerouted at minimum width, which must fail on that net
-ROUTED_ODB ?= $(RESULTS)/6_final.odb
+ROUTED_ODB ?= $(ECO_RESULTS)/6_final.odb
 check-trunk:
 	TRUNK_ODB=$(ROUTED_ODB) openroad -exit -no_init scripts/check_trunk.tcl
 
@@ -184,7 +184,7 @@ clean-flow:
 # Each check also runs once on a bad input, which must fail: chain 3 cut at
 # its first link, an SRAM model with one stuck bit, and an RTL copy whose BIST
 # controller leaves done_q out of its reset.
-SIM_NETLIST ?= $(RESULTS)/6_final.v
+SIM_NETLIST ?= $(ECO_RESULTS)/6_final.v
 SIM_WORK := build/own_sim
 .PHONY: sim-scan sim-scan-bad sim-mbist sim-mbist-bad sim-four-state sim-four-state-bad
 sim-scan:
@@ -217,15 +217,81 @@ sim-four-state-bad:
 	cat $(SIM_WORK)/no_done_reset.log
 	grep -q '^FAIL known/mbist_done:' $(SIM_WORK)/no_done_reset.log
 
+# Hold at the macro input pins (design review R10 and R11), slow and fast in
+# func and mbist, on the signed-off database with sign-off's parasitics
+HOLD_ODB ?= $(ECO_RESULTS)/6_final.odb
+HOLD_SPEF_DIR ?= build/signoff/yasso_mrc/parasitics
+.PHONY: macro-hold
+macro-hold:
+	mkdir -p build/own
+	for corner in slow fast; do \
+		spef=$$(ls $(HOLD_SPEF_DIR)/$${corner}_*.spef) || exit 1; \
+		for mode in func mbist; do \
+			HOLD_ODB=$(HOLD_ODB) HOLD_SPEF=$$spef HOLD_CORNER=$$corner HOLD_SDC=constraints/$$mode.sdc \
+				openroad -exit -no_init scripts/macro_hold.tcl > build/own/macro_hold_$${corner}_$$mode.log || exit 1; \
+			grep '^macro_hold' build/own/macro_hold_$${corner}_$$mode.log || exit 1; \
+		done; \
+	done > build/own/macro_hold.rpt.new
+	mv build/own/macro_hold.rpt.new build/own/macro_hold.rpt
+	cat build/own/macro_hold.rpt
+
+# Timing and electrical ECO
+# flow/eco.tcl repairs the routed database on sign-off's extracted parasitics
+# and stops when they are missing. Its database becomes the fill stage of the
+# flow variant eco in a work folder of its own, from which the flow's final
+# report and GDS steps run as they do for the base variant.
+ECO_WORK ?= build/flow_eco
+ECO_ODB ?= $(RESULTS)/6_final.odb
+ECO_SPEF_DIR ?= build/signoff/base/parasitics
+ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/yasso_mrc/eco
+ECO_INPUTS := flow/config.mk flow/eco.tcl flow/eco_clock.tcl flow/final_names.tcl flow/fastroute.tcl \
+	$(or $(SDC_FILE),constraints/yasso_mrc.sdc)
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=eco \
+	SRAM_LIBS=$(CURDIR)/$(WORK)/sram NUM_CORES=$(NUM_CORES)
+# Nets that the repair changes are timed on placement estimates until they
+# are routed, so slew and capacitance are repaired with 10% to spare.
+ECO_SLEW_MARGIN ?= 10
+# The whole design is routed again after the repair (see flow/eco.tcl).
+ECO_REROUTE_ALL ?= 1
+ECO_CAP_MARGIN ?= 10
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+# The database and the parasitics count by content, since sign-off writes
+# its parasitics afresh on every run
+$(ECO_WORK)/stamps/eco.sum: FORCE | $(ECO_ODB) $(SRAM_COPIES)
+	@mkdir -p $(@D)
+	@(echo $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_REROUTE_ALL) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN); \
+		cat $(ECO_INPUTS) $(ECO_ODB) $(sort $(wildcard $(ECO_SPEF_DIR)/*.spef))) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/stamps/eco.sum
+	rm -f $@ $(@D)/6_1_fill.sdc
+	$(ECO_ORFS) ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
+		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco run
+	test -s $@
+	test -s $(@D)/6_1_fill.sdc
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+
+$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+
 # Hand-off views
 # Every view comes from one database. VIEW_ODB and the other sources can be
 # pointed at copies for a test, with VIEWS elsewhere. Each rule writes beside
 # its target and stops on a missing or empty output.
 VIEWS ?= build/views
-VIEW_ODB ?= $(RESULTS)/6_final.odb
-VIEW_GDS ?= $(RESULTS)/6_final.gds
-VIEW_NETLIST ?= $(RESULTS)/6_final.v
-VIEW_SPEF ?= $(RESULTS)/6_final.spef
+VIEW_ODB ?= $(ECO_RESULTS)/6_final.odb
+VIEW_GDS ?= $(ECO_RESULTS)/6_final.gds
+VIEW_NETLIST ?= $(ECO_RESULTS)/6_final.v
+VIEW_SPEF ?= $(ECO_RESULTS)/6_final.spef
 VIEW_CORNERS := slow typ fast
 VIEW_FILES := $(addprefix $(VIEWS)/yasso_mrc,.gds .lef .v .sdc _nom.spef $(VIEW_CORNERS:%=_%.lib))
 .PHONY: views signoff signoff-run
@@ -291,7 +357,7 @@ $(VIEWS)/yasso_mrc_%.lib: flow/views.tcl $(VIEWS)/yasso_mrc.sdc $(VIEW_ODB) $(VI
 # On a clean checkout make gds builds every stage, otherwise the stamps rerun
 # what changed. A stage that fails there is tried again by the views.
 SIGNOFF_CONFIG := signoff/yasso_mrc.toml
-SIGNOFF_STEPS := gds signoff-run \
+SIGNOFF_STEPS := gds signoff-base eco signoff-run macro-hold \
 	check-floorplan check-floorplan-bad check-clock check-clock-bad check-trunk check-trunk-bad \
 	sim-scan sim-scan-bad sim-mbist sim-mbist-bad sim-four-state sim-four-state-bad \
 	check-current check-current-bad views
@@ -307,6 +373,14 @@ signoff:
 	echo "== summary"; \
 	printf '%s\n' "$${summary[@]}"; \
 	exit $$failed
+
+# Parasitics of the flow's own layout for the ECO. The configuration's
+# layout variable points the run at the base results, and only the
+# extraction runs.
+.PHONY: signoff-base
+signoff-base:
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=$(RESULTS) --out build/signoff/base
+	ls build/signoff/base/parasitics/slow_*.spef build/signoff/base/parasitics/fast_*.spef
 
 # The command exits 0 on SIGNOFF OPEN too, so only a SIGNOFF PASS verdict
 # passes here

@@ -121,7 +121,8 @@ logic cells without buffers, against a ceiling of 48,000). Tests are runs of the
      - The macro pins are 0.2 to 0.4 ns early at the slow corner, where the
        read path binds, and no later than the registers at the fast corner.
      - Clock insertion and skew script, at every corner
-     - planned
+     - passes, run r05 (0.273 to 0.378 ns at slow, 0.119 to 0.165 ns at
+       fast)
    * - R11
      - The macro input hold was taken at minimum slews. At real slews it is
        about 1.0 ns on ``A_ADDR`` and 1.1 ns on ``A_DIN`` and ``A_BM`` at the
@@ -131,8 +132,9 @@ logic cells without buffers, against a ceiling of 48,000). Tests are runs of the
      - Every macro input is launched from the spine, so the wire covers most
        of the hold. Any padding goes on the shared net ahead of its fan-out.
      - Hold at the macro pins at the slow and fast corners, in the first
-       timed placement and every sign-off run
-     - planned
+       timed placement and every sign-off run (``make macro-hold``)
+     - passes, run r05 (worst ``A_ADDR`` +0.051 ns at slow, +0.009 ns at
+       fast)
    * - S1
      - A core reset during a rule write corrupts other rules, because rows
        and the engine's flops clear at different times inside the macro's

@@ -58,3 +58,23 @@ the run did not reach that stage. Each run has a record beside this file.
      - not run (r03 deck: 85)
      - 669,570
      - 
+   * - r05 placement buffers rebuilt, DRC fixes
+     - 643cebc / 410bc1f
+     - GDS, full sign-off
+     - -0.705 sign-off (func, slow)
+     - 19 endpoints, -4.99
+     - met (all corners)
+     - 0
+     - see record
+     - 715,017
+     - 35,341 without fill
+   * - r06 first ECO (incremental route)
+     - 643cebc / 410bc1f, ECO script before its full reroute
+     - ECO, sign-off of timing and parasitics
+     - -0.189 sign-off (func, slow)
+     - 1 endpoint, -0.19
+     - -0.103 (slow), -0.073 (fast)
+     - 
+     - not run; 239 open nets
+     - 
+     - 35,820 without fill

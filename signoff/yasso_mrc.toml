@@ -1,10 +1,15 @@
 include = "signoff/yasso_mrc.limits.toml"
 design = "design.json"
 
+# The signed-off layout is the timing ECO's. Sign-off of the flow's own
+# layout, which gives the ECO its parasitics, sets layout to the base results.
+[vars]
+layout = "build/flow_eco/results/ihp-sg13g2/yasso_mrc/eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/yasso_mrc/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/yasso_mrc/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/yasso_mrc/base/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 # Modes
 [[mode]]

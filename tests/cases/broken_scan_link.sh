@@ -3,5 +3,5 @@
 set -eu
 source=$1
 target=$2
-sed 's/\.SCD(scan_in\[3\])/.SCD(1'"'"'b0)/' "$source" > "$target"
-grep -q "\.SCD(1'b0)" "$target"
+sed 's/\.\([A-Z][A-Z0-9_]*\)(scan_in\[3\])/.\1(1'"'"'b0)/' "$source" > "$target"
+test "$(grep -c 'scan_in\[3\]' "$target")" -lt "$(grep -c 'scan_in\[3\]' "$source")"
