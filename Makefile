@@ -249,12 +249,15 @@ ECO_INPUTS := flow/config.mk flow/eco.tcl flow/eco_clock.tcl flow/final_names.tc
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=eco \
 	SRAM_LIBS=$(CURDIR)/$(WORK)/sram NUM_CORES=$(NUM_CORES)
-# Nets that the repair changes are timed on placement estimates until they
-# are routed, so slew and capacitance are repaired with 10% to spare.
-ECO_SLEW_MARGIN ?= 10
+# Nets that the repair changes are timed on placement estimates until the
+# whole design is routed again, and on r07 the register-read paths lost
+# 0.4 ns and the macro pins 6% of slew in that route. The repair therefore
+# keeps 0.4 ns of setup and 15% of slew and capacitance in hand.
+ECO_SETUP_MARGIN ?= 0.4
+ECO_SLEW_MARGIN ?= 15
+ECO_CAP_MARGIN ?= 15
 # The whole design is routed again after the repair (see flow/eco.tcl).
 ECO_REROUTE_ALL ?= 1
-ECO_CAP_MARGIN ?= 10
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -262,14 +265,15 @@ eco: $(ECO_RESULTS)/6_final.gds
 # its parasitics afresh on every run
 $(ECO_WORK)/stamps/eco.sum: FORCE | $(ECO_ODB) $(SRAM_COPIES)
 	@mkdir -p $(@D)
-	@(echo $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_REROUTE_ALL) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN); \
+	@(echo $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_REROUTE_ALL) $(HOLD_SLACK_MARGIN); \
 		cat $(ECO_INPUTS) $(ECO_ODB) $(sort $(wildcard $(ECO_SPEF_DIR)/*.spef))) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/stamps/eco.sum
 	rm -f $@ $(@D)/6_1_fill.sdc
 	$(ECO_ORFS) ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
-		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+		ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco run
 	test -s $@
 	test -s $(@D)/6_1_fill.sdc

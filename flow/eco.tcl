@@ -102,8 +102,8 @@ source [file join [file dirname [info script]] eco_clock.tcl]
 # detailed routing by itself, so it is set back before each electrical repair.
 est::set_parasitics_src placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) \
   -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Delay cells from the hold repair can drive a macro input slower than its

@@ -78,3 +78,13 @@ the run did not reach that stage. Each run has a record beside this file.
      - not run; 239 open nets
      - 
      - 35,820 without fill
+   * - r07 ECO, whole design routed again
+     - 643cebc / a195d19
+     - ECO to GDS, full sign-off
+     - -0.308 sign-off (func, slow)
+     - 7 endpoints, -1.27
+     - met (all corners)
+     - 
+     - see record
+     - 727,876
+     - 36,463 without fill
