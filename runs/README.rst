@@ -88,3 +88,13 @@ the run did not reach that stage. Each run has a record beside this file.
      - see record
      - 727,876
      - 36,463 without fill
+   * - r08 ECO with 0.4 ns and 15% margins
+     - 643cebc / 2cf767d
+     - ECO route, stopped on one antenna net
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

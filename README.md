@@ -61,8 +61,9 @@ density; scan shift, memory BIST and four-state simulations; the CI.
 Open, by class:
 
 - Timing: setup -0.308 ns at slow on seven register-read endpoints into
-  `u_reg_core/xfer_rdata` (r07). A second ECO with more margin (r08) was
-  running when this was written.
+  `u_reg_core/xfer_rdata` (r07). A second ECO with more margin (r08) met
+  its targets on the estimates but stopped after routing with one antenna
+  net left, so it has no database yet.
 - Electrical: slew on 19 macro input pins, up to 0.631 ns against the
   macro's 0.595 ns (r07).
 - Clock: the double-width rule does not cover the Metal2 pieces where the
@@ -75,8 +76,9 @@ Open, by class:
 - The hand-off SDC sources the sign-off command's own SDC helpers
   (`at_mean_arrival`), so it reads only where that command is installed.
   The views carry one nominal SPEF, since the kit's extraction rules hold one
-  model. `make views` was run only on a placed copy, not on the routed
-  database.
+  model. `make views` wrote all eight views from r07's database (LEF,
+  Liberty at slow, typ and fast each in its own session, netlist, SPEF, SDC,
+  GDS); it reruns the ECO when the ECO's inputs have changed since.
 
 ## RTL freeze
 
