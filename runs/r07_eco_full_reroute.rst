@@ -30,6 +30,7 @@ Slew misses                      195 pins, 0.678 ns   19 pins, 0.631 ns
 Clock slew at registers          8 pins at typ        met
 Nets without parasitics          none                 none
 Routing, LVS                     pass                 pass
+DRC, kit deck                    0 markers            0 markers (4,594 s)
 ================================ ==================== ====================
 
 The remaining setup misses are the same register-read paths into
@@ -44,3 +45,8 @@ Own checks on this database: ``make check-clock`` passes at every corner
 0.378 ns ahead; clk_reg skew 0.095 ns), ``make check-trunk`` fails on 343 of
 801 nets above the leaves (Metal2 pin access), and the scan shift (8 of 8
 chains) and memory BIST (11,268 edges) simulations pass on its netlist.
+
+The run's verdict was SIGNOFF FAIL on one item only: the clocks check passed
+and asked for its stale pending row to be removed, which was done. Slack and
+electrical were open on their rows, and the other 26 checks passed. Its
+figures replaced r05's in ``runs/signoff.csv``.

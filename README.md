@@ -31,7 +31,7 @@ from r05's sign-off run.
 | Clock insertion / skew, slow | 3.0 ns / 0.6 ns | 1.607 / 0.495 ns; typ 1.028 / 0.321; fast 0.698 / 0.216 | r07, `make check-clock` (r05: 1.607 / 0.496 ns) |
 | Macro clock pins early | 0.2 to 0.4 ns at slow, not late at fast | 0.274 to 0.378 ns at slow, 0.120 to 0.165 ns at fast | r07 (r05: 0.273 to 0.378 ns slow, 0.119 to 0.165 fast) |
 | Clock trunk width | twice the minimum over the whole length | 343 of 801 nets have Metal2 pin-access pieces at minimum width (open) | r07, `make check-trunk` |
-| DRC (kit deck), LVS, antennas | clean | r05: 0 DRC markers, LVS pass, 0 antenna violations | r05 sign-off; r07: LVS pass, 0 antenna violations, DRC running when recorded |
+| DRC (kit deck), LVS, antennas | clean | r05: 0 DRC markers, LVS pass, 0 antenna violations | r05 and r07 sign-off; r07: 0 DRC markers, LVS pass, 0 antenna violations |
 | Power, peak workload | | 188.8 mW | r05 sign-off |
 | Static IR drop | 1.6% at the workload's power | 0.58% VDD, 0.60% VSS | r05 sign-off |
 | Current density | 70% of 60% of the DC limit at 1.25 times the current | worst 0.673 of the allowed density (Metal1 rail) | r05, `make check-current` |
@@ -56,7 +56,7 @@ mutants; constraints for `func`, `shift` and `mbist`; the flow to GDS with a
 database and make target per stage; the timing ECO stage; the clock tree
 within its insertion, skew and macro-offset targets at every corner; DRC with
 the kit's deck on r05 (no marker), LVS, antennas, routing, IR drop and current
-density; scan shift, memory BIST and four-state simulations; the CI.
+density, DRC with the kit's deck also on r07; scan shift, memory BIST and four-state simulations; the CI.
 
 Open, by class:
 
@@ -69,7 +69,6 @@ Open, by class:
 - Clock: the double-width rule does not cover the Metal2 pieces where the
   router reaches a clock buffer's pin (343 of 801 nets above the leaves, own
   check). The router draws pin access at the minimum width.
-- DRC on r07's GDS: running when this was written; r05's passed.
 - Current density reads the kit's cut figures per cut. Read per square
   micron of cut area, as the LEF syntax suggests, Via1 to Via4 and TopVia1
   would be over the limit (see the specification, section Current density).
