@@ -2,10 +2,13 @@
 //
 // Every register of the register map lives here except the counters and the
 // BIST and update status, which come in as inputs. Writes take effect at the
-// access edge, the edge after access_valid, and the read mux is combinational
-// so that the crossing registers the value at that same edge. The port masks
-// and the staging words sit behind clock gates, one per rule and one per
-// staging word, because they are written rarely and make up most of the flops.
+// access edge, the edge after access_valid. Registers that change only by
+// register writes, the core reset or the enable clear at BIST exit are read
+// into partial words in the cycle before access_valid. Status words and
+// counters are read at the access edge itself.
+// The port masks and the staging words sit behind clock gates, one per rule
+// and one per staging word, because they are written rarely and make up most
+// of the flops.
 module mrc_config #(
   parameter int NUM_RULES = 128
 ) (
@@ -224,68 +227,57 @@ module mrc_config #(
     end
   end
 
-  // Read mux, one branch per address block
-  logic [31:0] low_word;
+  // Read path
+  // The partial words load on every edge and take the selected registers at
+  // the edge that raises access_valid, which equals their value at the access
+  // edge. The rule enables are read from their next value, because the clear
+  // at BIST exit can land on that edge.
+  logic [31:0] ident_word;
+  logic [31:0] select_word;
+  logic [31:0] stage_word;
+  logic [31:0] enable_word;
+  logic [31:0] status_word;
+  logic [31:0] bist_word;
   logic [31:0] count_word;
   logic [11:0] mask_word;
-  logic [11:0] mask_read_q;
+  logic [31:0] enable_next [4];
 
-  always_comb begin
-    case (low_index)
-      6'h00: low_word = ID_VALUE;
-      6'h01: low_word = {8'h00, LATENCY, PORT_COUNT, 8'(NUM_RULES)};
-      6'h02: low_word = {9'h000, update_rule, 3'b000, sticky, 6'h00, bist_mode, update_busy};
-      6'h03: low_word = {13'h0000, bist_running, bist_fail, bist_done, bist_macro_fail};
-      6'h08: low_word = {3'b000, select[3], 3'b000, select[2], 3'b000, select[1], 3'b000, select[0]};
-      6'h09: low_word = {3'b000, select[7], 3'b000, select[6], 3'b000, select[5], 3'b000, select[4]};
-      6'h0A: low_word = {3'b000, select[11], 3'b000, select[10], 3'b000, select[9], 3'b000, select[8]};
-      6'h0B: low_word = {3'b000, select[15], 3'b000, select[14], 3'b000, select[13], 3'b000, select[12]};
-      6'h10: low_word = {25'h0000000, stage_index};
-      6'h11: low_word = stage_value[31:0];
-      6'h12: low_word = stage_value[63:32];
-      6'h13: low_word = stage_value[95:64];
-      6'h14: low_word = stage_value[127:96];
-      6'h15: low_word = stage_mask[31:0];
-      6'h16: low_word = stage_mask[63:32];
-      6'h17: low_word = stage_mask[95:64];
-      6'h18: low_word = stage_mask[127:96];
-      6'h20: low_word = rule_enable[31:0];
-      6'h21: low_word = rule_enable[63:32];
-      6'h22: low_word = rule_enable[95:64];
-      6'h23: low_word = rule_enable[127:96];
-      default: low_word = '0;
-    endcase
+  for (genvar word = 0; word < 4; word++) begin : g_enable_next
+    assign enable_next[word] = enable_clear ? 32'h0000_0000 : rule_enable[32 * word +: 32];
   end
 
-  // Counter read, four counters per mux4 cell and the three quads in logic
-  logic [2:0][31:0] count_quad;
-
-  for (genvar quad = 0; quad < 3; quad++) begin : g_count_quad
-    for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
-      sg13g2_mux4_1 u_mux (
-        .A0 (port_count_flat[32 * (4 * quad) + bit_index]),
-        .A1 (port_count_flat[32 * (4 * quad + 1) + bit_index]),
-        .A2 (port_count_flat[32 * (4 * quad + 2) + bit_index]),
-        .A3 (port_count_flat[32 * (4 * quad + 3) + bit_index]),
-        .S0 (low_index[0]),
-        .S1 (low_index[1]),
-        .X  (count_quad[quad][bit_index])
-      );
+  // Static words, selected a cycle early
+  always_comb begin
+    ident_word = '0;
+    select_word = '0;
+    stage_word = '0;
+    enable_word = '0;
+    if (low_block) begin
+      case (low_index)
+        6'h00: ident_word = ID_VALUE;
+        6'h01: ident_word = {8'h00, LATENCY, PORT_COUNT, 8'(NUM_RULES)};
+        6'h08: select_word = {3'b000, select[3], 3'b000, select[2], 3'b000, select[1], 3'b000, select[0]};
+        6'h09: select_word = {3'b000, select[7], 3'b000, select[6], 3'b000, select[5], 3'b000, select[4]};
+        6'h0A: select_word = {3'b000, select[11], 3'b000, select[10], 3'b000, select[9], 3'b000, select[8]};
+        6'h0B: select_word = {3'b000, select[15], 3'b000, select[14], 3'b000, select[13], 3'b000, select[12]};
+        6'h10: stage_word = {25'h0000000, stage_index};
+        6'h11: stage_word = stage_value[31:0];
+        6'h12: stage_word = stage_value[63:32];
+        6'h13: stage_word = stage_value[95:64];
+        6'h14: stage_word = stage_value[127:96];
+        6'h15: stage_word = stage_mask[31:0];
+        6'h16: stage_word = stage_mask[63:32];
+        6'h17: stage_word = stage_mask[95:64];
+        6'h18: stage_word = stage_mask[127:96];
+        6'h20: enable_word = enable_next[0];
+        6'h21: enable_word = enable_next[1];
+        6'h22: enable_word = enable_next[2];
+        6'h23: enable_word = enable_next[3];
+        default: ;
+      endcase
     end
   end
 
-  always_comb begin
-    if (low_index[5:4] == 2'b00 && low_index[3:2] != 2'b11) begin
-      count_word = count_quad[low_index[3:2]];
-    end else begin
-      count_word = '0;
-    end
-  end
-
-  // The 128-entry mask read is selected a cycle early into mask_read_q, which
-  // relies on access_addr being held from the cycle before access_valid. The
-  // masks change only through this port or the core reset, so the early copy
-  // still equals the value just before the access edge.
   // Each group of sixteen rules is selected by a tree of the kit's mux4 cells,
   // because the flow's area mapping turns an inferred select into a NAND tree
   // several times larger. Groups with absent rules use plain logic.
@@ -323,26 +315,80 @@ module mrc_config #(
     end
   end
 
-  assign mask_word = group_word[access_addr[6:4]];
+  assign mask_word = mask_block ? group_word[access_addr[6:4]] : 12'h000;
+
+  // Partial read words
+  logic [31:0] ident_read_q;
+  logic [31:0] select_read_q;
+  logic [31:0] stage_read_q;
+  logic [31:0] enable_read_q;
+  logic [11:0] mask_read_q;
+  logic        status_read_q;
+  logic        bist_read_q;
+  logic [2:0]  count_read_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ident_read_q <= '0;
+      select_read_q <= '0;
+      stage_read_q <= '0;
+      enable_read_q <= '0;
       mask_read_q <= '0;
+      status_read_q <= 1'b0;
+      bist_read_q <= 1'b0;
+      count_read_q <= '0;
     end else begin
+      ident_read_q <= ident_word;
+      select_read_q <= select_word;
+      stage_read_q <= stage_word;
+      enable_read_q <= enable_word;
       mask_read_q <= mask_word;
+      status_read_q <= low_block && low_index == 6'h02;
+      bist_read_q <= low_block && low_index == 6'h03;
+      for (int quad = 0; quad < 3; quad++) begin
+        count_read_q[quad] <= count_block && low_index[5:2] == 4'(quad);
+      end
+    end
+  end
+
+  // Status words, read at the access edge
+  assign status_word = {9'h000, update_rule, 3'b000, sticky, 6'h00, bist_mode, update_busy};
+  assign bist_word = {13'h0000, bist_running, bist_fail, bist_done, bist_macro_fail};
+
+  // Counter read, four counters per mux4 cell, the quad chosen a cycle early
+  logic [2:0][31:0] count_quad;
+
+  for (genvar quad = 0; quad < 3; quad++) begin : g_count_quad
+    for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
+      sg13g2_mux4_1 u_mux (
+        .A0 (port_count_flat[32 * (4 * quad) + bit_index]),
+        .A1 (port_count_flat[32 * (4 * quad + 1) + bit_index]),
+        .A2 (port_count_flat[32 * (4 * quad + 2) + bit_index]),
+        .A3 (port_count_flat[32 * (4 * quad + 3) + bit_index]),
+        .S0 (low_index[0]),
+        .S1 (low_index[1]),
+        .X  (count_quad[quad][bit_index])
+      );
     end
   end
 
   always_comb begin
-    if (low_block) begin
-      access_rdata = low_word;
-    end else if (count_block) begin
-      access_rdata = count_word;
-    end else if (mask_block) begin
-      access_rdata = {20'h00000, mask_read_q};
-    end else begin
-      access_rdata = '0;
+    count_word = '0;
+    for (int quad = 0; quad < 3; quad++) begin
+      if (count_read_q[quad]) begin
+        count_word = count_word | count_quad[quad];
+      end
     end
   end
+
+  // Read word at the access edge
+  assign access_rdata = ident_read_q
+                      | select_read_q
+                      | stage_read_q
+                      | enable_read_q
+                      | {20'h00000, mask_read_q}
+                      | (status_read_q ? status_word : 32'h0000_0000)
+                      | (bist_read_q ? bist_word : 32'h0000_0000)
+                      | count_word;
 
 endmodule

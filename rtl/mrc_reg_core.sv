@@ -1,8 +1,8 @@
 // Core side of the register-port crossing (clk_core).
 //
 // A rising edge of the synchronized request starts a transfer. We capture the
-// held request, give the register file a cycle to pre-select its port-mask
-// read, raise access_valid for one cycle, and at the access edge that follows
+// held request, give the register file a cycle to pre-select its read
+// words, raise access_valid for one cycle, and at the access edge that follows
 // take the read data and raise xfer_ack until the request is seen low. The edge
 // detector resets to the requesting state, so a request still high after a
 // core reset is acknowledged without effect and flagged on transfer_dropped.
