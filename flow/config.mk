@@ -21,11 +21,23 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_LIBS)/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 
 # Timing corners
+# Every estimate takes sign-off's capacitance scaling per corner and the
+# technology LEF's cut resistance (flow/set_rc.tcl).
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
+# Repair margins
 # Hold repair keeps 0.08 ns over the SDC's uncertainty. At 0.05 ns the
 # first routed pass missed hold by up to 0.03 ns at the fast corner.
 export HOLD_SLACK_MARGIN ?= 0.08
+# Setup repair keeps 0.1 ns for the detours that detailed routing adds to
+# the global routes, which the estimates can't see.
 export SETUP_SLACK_MARGIN ?= 0.1
+# Electrical repair aims 10% under each limit. On r07 the macro input pins
+# (limit 0.595 ns) came out up to 6% over once routed and extracted, on
+# nets whose routed wire ran longer than its estimate.
+export SLEW_MARGIN ?= 10
+export CAP_MARGIN ?= 10
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
