@@ -175,3 +175,112 @@ logic cells without buffers, against a ceiling of 48,000). Tests are runs of the
        reset's minimum length lets it settle to the request's real level.
      - ``test=reset_core``, ``test=reset_both``
      - passes
+
+Closure review of the first full pass
+-------------------------------------
+
+Run r07 (the timing ECO on r05, fully signed off) left setup, macro-pin slew
+and the trunk width open. Its records, scripts and reports were then read
+for causes, which gave F1 to F9. The register-read change of F2 was also
+reviewed against the specification alone before it was built, by working
+every address block, BIST exit, commits, sticky sets, counters, core resets
+and back-to-back transfers through it cycle by cycle, and no fault was
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - r07's repair read its worst paths at +0.167 ns and sign-off read
+       -0.308 ns on the same layout. Sign-off extracts with the kit's rules,
+       reads the capacitance 1.12 times at slow and 0.88 times at fast, and
+       takes the LEF's 20 ohm cuts. The flow's estimates were nominal with
+       2 ohm cuts.
+     - high
+     - ``flow/set_rc.tcl`` gives every estimate the per-corner scaling and
+       the LEF's cuts, and ``flow/extract.tcl`` extracts a routed database as
+       sign-off does, one SPEF a corner.
+     - ``make route-report`` beside sign-off's figures (run r07, see
+       runs/r09)
+     - see runs/r09
+   * - F2
+     - The register read ran from ``access_addr`` through the whole
+       configuration read mux into ``xfer_rdata`` in one cycle, across about
+       2,000 flops over the die: -0.308 ns at slow on r07.
+     - high
+     - Static registers are read into partial words in the pre-select cycle,
+       and the last stage is an OR of registered words with the live status
+       and counters. Port timing is unchanged.
+     - bench, all runs; sign-off slack on the next routed run
+     - planned
+   * - F3
+     - 19 macro input pins were up to 0.631 ns against 0.595 ns on r07,
+       driven by ``sg13g2_buf_1`` fan-out buffers (70 fF over 120 um of
+       ``A_BIST_BM`` and ``A_BIST_DIN`` pins) and by an ``sdfrbpq_1`` address
+       flop 260 um from ``A_ADDR[1]`` of bank 12. Repair had seen these nets
+       at nominal capacitance.
+     - medium
+     - The flow's electrical repair sees sign-off's capacitance (F1) and
+       aims 10% under each limit before routing.
+     - sign-off ``electrical`` on the next routed run
+     - planned
+   * - F4
+     - 343 of 801 clock nets above the leaves have one Metal2 piece at the
+       minimum width. On ``clk_core_zone_east`` it is a 1.9 um jog from the
+       via stack down to the ``Via1`` on the buffer's pin, which the router
+       draws at the default width although the net carries the double rule.
+     - medium
+     - Open. The router draws every pin-access piece at the default width.
+       A scripted widening of those pieces, checked by the kit's deck, is
+       the next attempt.
+     - ``make check-trunk``
+     - open
+   * - F5
+     - The constraints source the sign-off command's helper for the mean
+       clock arrival, so an integrator without that command can't read
+       them.
+     - medium
+     - ``make views`` writes each mode's SDC with the budgets resolved to
+       numbers, and reads it back in plain OpenSTA against the source SDC.
+     - ``make views`` read-back checks
+     - planned
+   * - F6
+     - The ECO of r08 stopped after five antenna rounds on one clock leaf
+       net at a ratio of 200.6 against 200, because each round's reroute
+       moved its wires again.
+     - medium
+     - The ECO places diodes with 30% margin on the ratio, and still fails
+       plainly if a net is left after the rounds.
+     - the next ECO run
+     - planned
+   * - F7
+     - The surviving mutants were argued invisible only in a closing note.
+       "BIST write enable inverted" looked observable through ``mbist_fail``.
+     - medium
+     - Each survivor is listed below with its argument, and the bench gained
+       checks where a port sequence shows one.
+     - ``signoff run --only mutants``
+     - see below
+   * - F8
+     - Hold at the macro address pins was +0.009 ns at fast on r05 (R11).
+     - medium
+     - ``make macro-hold`` is reported in every run record and every group
+       must stay at or above zero.
+     - ``make macro-hold``
+     - see runs/
+   * - F9
+     - The current-density check reads each cut's LEF figure per cut, and a
+       per-area reading would fail Via1 to Via4 and TopVia1.
+     - medium
+     - Settled from the kit's process specification (section 2.15, Maximum
+       Current Densities), which gives every via in mA per via. See the
+       specification's current-density section.
+     - ``make check-current``
+     - closed

@@ -799,46 +799,59 @@ routed grid gives the figure.
 Current density
 ~~~~~~~~~~~~~~~
 
-The DC limits come from the platform's technology LEF. The derated limit is 60%
-of them, for 15 years at 125 C, and the design holds 70% of that, so every
-wire and cut is held to 0.42 times the LEF's figure at 1.25 times the
-workload's current.
+The DC limits come from the kit's process specification (SG13G2 Process
+Specification, Rev. 1.2, section 2.15, Maximum Current Densities), and the
+platform's technology LEF carries the same figures as ``DCCURRENTDENSITY
+AVERAGE``. The specification gives the metals in mA per um of width and every
+via in mA per via, for less than 0.01% failures in 11 years at 105 C (its note
+A.v). The LEF syntax would read a cut layer's figure per square micron of cut
+area, but the kit states it per via, so the check holds each cut to its figure
+per cut. Read per area, Via1 to Via4 and TopVia1 would fail by a factor of 2 to
+5, which the kit's figures do not support. For lines narrower than 0.36 um on
+Metal1 and 0.3 um on Metal2 to Metal5 the specification also gives a fixed
+current per line (0.36 mA and 0.6 mA), which is above the width times the
+density, so holding every width to the density is on the safe side.
 
-The LEF syntax reads a cut layer's figure per square micron of cut area, but
-the kit's figures only make sense per cut. They grow with the cut's size
-(about 11, 8 and 12 mA per square micron of Via1, TopVia1 and TopVia2), and
-one Via1 at 0.4 mA carries what a minimum Metal2 wire does (2 mA/um x
-0.2 um), where the area reading would give it 14 uA. We therefore hold each
-cut to 0.42 times its figure. Read per square micron instead, Via1 to Via4 and
-TopVia1 on the grid would be over that limit, so this reading is an open point
-for the kit's owner to confirm.
+The derated limit is 60% of these figures and the design holds 70% of that,
+so every wire and cut is held to 0.42 times the kit's figure at 1.25 times
+the workload's current. The kit gives its figures at 11 years and 105 C and no
+rule to carry them to 15 years at 125 C, so the 60% is the requirement's own
+derating for that life.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - LEF limit
-     - x 0.42
+     - Process specification
+     - LEF
+     - Held to (x 0.42)
    * - Metal1
-     - 1 mA/um
+     - 1 mA/um (``JMAXM1``, w > 0.36 um)
+     - 1
      - 0.42 mA/um
    * - Metal2 to Metal5
-     - 2 mA/um
+     - 2 mA/um (``JMAXM2`` to ``JMAXM5``, w > 0.3 um)
+     - 2
      - 0.84 mA/um
    * - TopMetal1
-     - 15 mA/um
+     - 15 mA/um (``JMAXM6``)
+     - 15
      - 6.3 mA/um
    * - TopMetal2
-     - 16 mA/um
+     - 16 mA/um (``JMAXM7``)
+     - 16
      - 6.72 mA/um
    * - Via1 to Via4 (0.19 um)
-     - 0.4 mA per cut
+     - 0.4 mA/Via (``JMAXVIA1`` to ``JMAXVIA4``)
+     - 0.4
      - 0.168 mA per cut
    * - TopVia1 (0.42 um)
-     - 1.4 mA per cut
+     - 1.4 mA/Via (``JMAXTVIA1``)
+     - 1.4
      - 0.588 mA per cut
    * - TopVia2 (0.9 um)
-     - 10 mA per cut
+     - 10 mA/Via (``JMAXTVIA2``)
+     - 10
      - 4.2 mA per cut
 
 The current of one rail at 1.25 times the workload is 196 mA, so an even share

@@ -53,7 +53,7 @@ set block [ord::get_db_block]
 # Constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Cells and nets as routed
@@ -260,9 +260,12 @@ proc route_design {} {
 route_design
 
 # Antennas of the rerouted nets
+# Diodes are placed with 30% margin on the ratio. Without it, on r08, one
+# clock leaf net came back at 200.6 against 200 after each of five rounds,
+# because every round's reroute moved its wires again.
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
+  repair_antennas -ratio_margin 30
   route_design
   incr antenna_rounds
 }
@@ -286,14 +289,11 @@ source [file join [file dirname [info script]] final_names.tcl]
 write_db $results/6_1_fill.odb
 write_sdc -no_timestamp $results/6_1_fill.sdc
 
-# Figures on a fresh extraction
-# The kit's rules hold one nominal model, so both corners read the same
-# wires here, where sign-off reads its maximum and minimum RC.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $reports/eco_extracted.spef
+# Figures on a fresh extraction, as sign-off reads it
+source [file join [file dirname [info script]] extract.tcl]
+set corner_spefs [write_corner_spefs $reports/eco_extracted $::env(CORNERS)]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $reports/eco_extracted.spef
+  read_spef -corner $corner [dict get $corner_spefs $corner]
 }
 report_figures routed
 puts "ECO done in [elapsed] s"

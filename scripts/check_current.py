@@ -2,6 +2,7 @@
 """Supply current density of signoff's ir currents against the technology LEF's DC limits."""
 import argparse
 import csv
+import json
 import os
 import re
 import sys
@@ -12,6 +13,7 @@ POWER_MARGIN = 1.25
 DERATE = 0.6
 SHARE = 0.7
 ALLOWED = DERATE * SHARE
+NEAR = 0.9
 
 BUCKET_UM = 10.0
 LIST_LIMIT = 50
@@ -591,12 +593,15 @@ def point_text(x, y):
 
 
 class Item:
-    def __init__(self, layer, value, allowed, unit, detail):
+    def __init__(self, layer, value, allowed, unit, detail, net, at, abstract):
         self.layer = layer
         self.value = value
         self.allowed = allowed
         self.unit = unit
         self.detail = detail
+        self.net = net
+        self.at = at
+        self.abstract = abstract
         self.ratio = value / allowed
 
     def text(self):
@@ -608,13 +613,20 @@ class Judge:
     def __init__(self, net):
         self.net = net
         self.worst = {}
+        self.worst_layout = {}
         self.count = defaultdict(int)
+        self.near = defaultdict(int)
         self.failures = []
 
     def add(self, item):
         self.count[item.layer] += 1
+        if item.ratio > NEAR:
+            self.near[item.layer] += 1
         if item.layer not in self.worst or item.ratio > self.worst[item.layer].ratio:
             self.worst[item.layer] = item
+        if not item.abstract and (item.layer not in self.worst_layout or
+                                  item.ratio > self.worst_layout[item.layer].ratio):
+            self.worst_layout[item.layer] = item
         if item.ratio > 1.0:
             self.failures.append((item.layer, item.text()))
 
@@ -647,6 +659,14 @@ def check_net(net, segments, layout, macros, tech):
     bucket = round(BUCKET_UM * scale)
     reach = round(VIA_REACH_UM * scale)
     shapes = net_shapes(net, layout, macros, bucket)
+    outlines = macro_outlines(layout, macros, bucket)
+
+    def on_abstract(point, kind="grid"):
+        return kind == "macro" or any(rect[0] <= point[0] <= rect[2] and rect[1] <= point[1] <= rect[3]
+                                      for rect, _, _ in outlines.near(*point))
+
+    def at_um(point):
+        return point[0] / scale, point[1] / scale
 
     vias = {}
     for (via_net, cut), instances in layout.via_instances.items():
@@ -699,10 +719,12 @@ def check_net(net, segments, layout, macros, tech):
                 axis = 0 if rail[2] - rail[0] >= rail[3] - rail[1] else 1
                 rails[(layer, rail)].append((min(a[axis], b[axis]), max(a[axis], b[axis]), milliamps))
                 continue
-            width, _, source = min((across(rect, horizontal, vertical), KINDS.index(kind), source)
-                                   for rect, source, kind in found)
+            width, order, source = min((across(rect, horizontal, vertical), KINDS.index(kind), source)
+                                       for rect, source, kind in found)
+            middle = ((a[0] + b[0]) // 2, (a[1] + b[1]) // 2)
             judge.add(Item(layer, milliamps * scale / width, tech.limit[layer] * ALLOWED, "mA/um",
-                           f"{milliamps:.4f} mA on {width / scale:.3f} um ({source}) at {where}"))
+                           f"{milliamps:.4f} mA on {width / scale:.3f} um ({source}) at {where}",
+                           net, at_um(middle), on_abstract(middle, KINDS[order])))
             continue
 
         # Vias
@@ -733,7 +755,8 @@ def check_net(net, segments, layout, macros, tech):
     for (cut, entry), milliamps in via_current.items():
         name, x, y, placed, cuts = vias[cut][1][entry]
         judge.add(Item(cut, milliamps / cuts, tech.limit[cut] * ALLOWED, "mA a cut",
-                       f"{milliamps:.4f} mA on {cuts} cuts of {name} at {point_text(x / scale, y / scale)}"))
+                       f"{milliamps:.4f} mA on {cuts} cuts of {name} at {point_text(x / scale, y / scale)}",
+                       net, at_um((x, y)), on_abstract((x, y))))
 
     for layer, count in unmatched.items():
         if count > LIST_LIMIT:
@@ -747,8 +770,22 @@ def check_net(net, segments, layout, macros, tech):
         point = (at, (rail[1] + rail[3]) // 2) if axis == 0 else ((rail[0] + rail[2]) // 2, at)
         judge.add(Item(layer, milliamps * scale / width, tech.limit[layer] * ALLOWED, "mA/um",
                        f"{milliamps:.4f} mA across {width / scale:.3f} um of rail at "
-                       f"{point_text(point[0] / scale, point[1] / scale)}, {len(spans)} segments"))
+                       f"{point_text(point[0] / scale, point[1] / scale)}, {len(spans)} segments",
+                       net, at_um(point), on_abstract(point)))
     return judge
+
+
+def macro_outlines(layout, macros, bucket):
+    """Placed outlines of the block macros, whose supply currents the solver spreads over their abstract's pins."""
+    outlines = Shapes(bucket)
+    scale = layout.scale
+    for name, master, x, y, orient in layout.components:
+        macro = macros.get(master)
+        if macro is None or macro["class"] != "BLOCK":
+            continue
+        width, height = (round(v * scale) for v in macro["size"])
+        outlines.add(moved(transform((0, 0, width, height), orient, width, height), x, y), name)
+    return outlines
 
 
 def rail_of(found, shapes):
@@ -813,26 +850,159 @@ def layer_order(tech, layer):
     return tech.order.index(layer) if layer in tech.order else -1
 
 
-def write_report(path, arguments, def_file, currents, judges, tech, summary, failed):
+def read_ir_log(path):
+    """Total power, supply and worst drop from the solver's log of one net."""
+    wanted = {"Total power": None, "Supply voltage": None, "Worstcase IR drop": None}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                key, _, value = line.partition(":")
+                if key.strip() in wanted and wanted[key.strip()] is None:
+                    wanted[key.strip()] = value.strip()
+    except OSError as error:
+        return f"not read ({path}: {error.strerror})"
+    if None in wanted.values():
+        return f"not read ({path} lacks {', '.join(k for k, v in wanted.items() if v is None)})"
+    return (f"total power {wanted['Total power']}, supply {wanted['Supply voltage']}, "
+            f"worst drop {wanted['Worstcase IR drop']}")
+
+
+def run_context(def_file, currents, run_name):
+    """Lines that say which sign-off run, power and workload the currents come from."""
+    lines = [("Run", run_name or "not named (--run)")]
+    folders = [os.path.dirname(os.path.dirname(os.path.abspath(def_file)))]
+    folders += [os.path.dirname(os.path.dirname(os.path.abspath(path))) for path in currents.values()]
+    found = [folder for folder in folders if os.path.isfile(os.path.join(folder, "report.json"))]
+    corner = None
+    if not found:
+        lines.append(("Sign-off", "not read, no report.json beside the layout or the currents"))
+    else:
+        path = os.path.join(found[0], "report.json")
+        try:
+            with open(path) as handle:
+                report = json.load(handle)
+            checks = report.get("checks", {})
+            figures = report.get("figures", {})
+            odb = sorted(name for name in report.get("inputs", {}) if name.endswith(".odb"))
+            layout = f", layout {odb[0]} (sha256 {report['inputs'][odb[0]][:12]})" if odb else ""
+            lines.append(("Sign-off", f"{path}, signoff {report.get('version')}, "
+                                      f"verdict {report.get('verdict')}{layout}"))
+            power = {item.get("name"): item.get("text") for item in checks.get("power", {}).get("items", [])}
+            if power.get("total"):
+                macros = figures.get("macro_power_mw")
+                share = f" (macros {macros:.1f} mW)" if isinstance(macros, (int, float)) else ""
+                lines.append(("Power", power["total"] + share))
+                match = re.search(r"corner (\S+)", power["total"])
+                corner = match.group(1) if match else None
+            else:
+                lines.append(("Power", f"not read, {path} has no power/total item"))
+            window = [note for note in checks.get("power", {}).get("notes", []) if "activity is counted" in note]
+            lines.append(("Workload", window[0] if window else f"not read, {path} has no activity window"))
+            for item in checks.get("ir", {}).get("items", []):
+                if item.get("name", "").startswith("drop/"):
+                    lines.append((f"IR {item['name']}", f"{item.get('status')}, {item.get('text')}"))
+        except (OSError, ValueError, AttributeError, KeyError, TypeError) as error:
+            lines.append(("Sign-off", f"not read ({path}: {error})"))
+    for net in sorted(currents):
+        log = os.path.join(os.path.dirname(currents[net]), f"{net}.log")
+        lines.append((f"Solver {net}", read_ir_log(log)))
+    return lines, corner
+
+
+def layer_rows(judges, tech):
+    """Worst item, counts and failures of every limited layer over all nets."""
+    rows = []
+    for layer in tech.order:
+        if layer not in tech.limit:
+            continue
+        items = near = fails = 0
+        worst = worst_layout = None
+        for judge in judges:
+            items += judge.count[layer]
+            near += judge.near[layer]
+            fails += sum(1 for name, _ in judge.failures if name == layer)
+            item = judge.worst.get(layer)
+            if item is not None and (worst is None or item.ratio > worst.ratio):
+                worst = item
+            item = judge.worst_layout.get(layer)
+            if item is not None and (worst_layout is None or item.ratio > worst_layout.ratio):
+                worst_layout = item
+        rows.append((layer, items, near, fails, worst, worst_layout))
+    return rows
+
+
+def write_report(path, arguments, def_file, currents, judges, tech, summary, failed, rows):
+    context, corner = run_context(def_file, currents, arguments.run)
+    label = max(len(name) for name, _ in context) + 2
     with open(path, "w") as out:
         out.write("Supply current density at the derated limit\n\n")
-        out.write(f"Currents: {', '.join(currents[net] for net in sorted(currents))}, times {POWER_MARGIN}\n")
-        out.write(f"Layout: {def_file}\n")
-        out.write(f"Limits: {SHARE} x {DERATE} x DCCURRENTDENSITY AVERAGE of {arguments.tech_lef}, "
-                  "in mA/um of width on routing layers and mA a cut on cut layers\n")
+
+        out.write("Sources\n")
+        for net in sorted(currents):
+            out.write(f"  {'Currents ' + net:<{label}}{currents[net]} (A per solver segment)\n")
+        out.write(f"  {'Layout':<{label}}{def_file}\n")
+        for name, value in context:
+            out.write(f"  {name:<{label}}{value}\n")
         for line in summary:
-            out.write(f"{line}\n")
-        out.write(f"\n{'Net':<5} {'Layer':<10} {'Items':>7} {'Worst':>9} {'Allowed':>8} {'Unit':<9} "
-                  f"{'Ratio':>6} {'Fails':>5}  Worst item\n")
+            out.write(f"  {'Segments':<{label}}{line}\n")
+
+        out.write("\nLimits\n")
+        out.write(f"  Scale      {POWER_MARGIN} times the currents above\n")
+        out.write(f"  Derating   {SHARE} x {DERATE} = {ALLOWED:.2f} of DCCURRENTDENSITY AVERAGE in "
+                  f"{arguments.tech_lef}\n")
+        out.write("  Reading    mA per um of drawn width on routing layers, mA per cut on cut layers "
+                  "(SG13G2 Process Specification Rev. 1.2, section 2.15, gives the vias in mA/Via)\n")
+        out.write(f"  Near       items above {NEAR} of the allowed figure are counted\n")
+
+        out.write("\nEstimates\n")
+        out.write(f"  Every current comes from power at one corner only ({corner or 'corner not read'}), "
+                  "not at the 125 C of the life target.\n")
+        out.write("  Items marked 'abstract' lie on an SRAM supply pin or inside an SRAM outline, where the "
+                  "solver spreads the macro's current over the pins of its abstract (LEF), so they are "
+                  "estimates.\n")
+
+        out.write(f"\n{'Layer':<10} {'LEF':>6} {'Allowed':>8} {'Unit':<7} {'Items':>7} {'>0.9':>5} "
+                  f"{'Fails':>5} {'Ratio':>6} {'Net':<4} {'x (um)':>9} {'y (um)':>9} {'Basis':<8} "
+                  f"{'Off SRAM':>8}\n")
+        for layer, items, near, fails, worst, worst_layout in rows:
+            unit = "mA/cut" if tech.kind[layer] == "CUT" else "mA/um"
+            if worst is None:
+                out.write(f"{layer:<10} {tech.limit[layer]:>6g} {tech.limit[layer] * ALLOWED:>8.4f} "
+                          f"{unit:<7} {items:>7} {near:>5} {fails:>5}  no item judged\n")
+                continue
+            basis = "abstract" if worst.abstract else "layout"
+            layout_ratio = f"{worst_layout.ratio:.3f}" if worst_layout else "none"
+            out.write(f"{layer:<10} {tech.limit[layer]:>6g} {worst.allowed:>8.4f} {unit:<7} {items:>7} "
+                      f"{near:>5} {fails:>5} {worst.ratio:>6.3f} {worst.net:<4} {worst.at[0]:>9.3f} "
+                      f"{worst.at[1]:>9.3f} {basis:<8} {layout_ratio:>8}\n")
+        out.write("\nRatio is the worst scaled current over the allowed figure, at the item's middle "
+                  "(x, y). Off SRAM is the worst ratio among items that do not rest on the abstract.\n")
+
+        out.write("\nWorst items\n")
+        for layer, _, _, _, worst, worst_layout in rows:
+            for title, item in (("", worst), (" off SRAM", worst_layout)):
+                if item is not None and (title == "" or item is not worst):
+                    out.write(f"  {layer + title:<19} {item.net} {item.text()}\n")
+
+        out.write(f"\n{'Net':<5} {'Layer':<10} {'Items':>7} {'>0.9':>5} {'Worst':>9} {'Allowed':>8} "
+                  f"{'Unit':<9} {'Ratio':>6} {'Fails':>5}\n")
         for judge in judges:
             failing = defaultdict(int)
             for layer, _ in judge.failures:
                 failing[layer] += 1
             for layer in sorted(judge.worst, key=lambda name: layer_order(tech, name)):
                 item = judge.worst[layer]
-                out.write(f"{judge.net:<5} {layer:<10} {judge.count[layer]:>7} {item.value:>9.4f} "
-                          f"{item.allowed:>8.4f} {item.unit:<9} {item.ratio:>6.3f} {failing[layer]:>5}  "
-                          f"{item.detail}\n")
+                out.write(f"{judge.net:<5} {layer:<10} {judge.count[layer]:>7} {judge.near[layer]:>5} "
+                          f"{item.value:>9.4f} {item.allowed:>8.4f} {item.unit:<9} {item.ratio:>6.3f} "
+                          f"{failing[layer]:>5}\n")
+
+        failures = [(judge.net, layer, text) for judge in judges for layer, text in judge.failures]
+        if failures:
+            out.write("\nFailing items\n")
+            for net, layer, text in failures[:LIST_LIMIT]:
+                out.write(f"  {net} {layer}: {text}\n")
+            if len(failures) > LIST_LIMIT:
+                out.write(f"  {len(failures) - LIST_LIMIT} more, listed by the check's own output\n")
         out.write(f"\nResult: {'FAIL' if failed else 'PASS'}, {failed} failing items\n")
 
 
@@ -844,6 +1014,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="layout that the ir check read (default: the folder's layout/final.def)")
     parser.add_argument("--net", action="append", default=[], help="supply net that must be judged")
     parser.add_argument("--report", help="text report of the worst item of every layer")
+    parser.add_argument("--run", help="name of the layout run that sign-off read, for the report")
     arguments = parser.parse_args()
 
     try:
@@ -906,11 +1077,26 @@ def main():
         for layer, text in judge.failures:
             print(f"FAIL current/{judge.net}/{layer}: {text}")
         failed += len(judge.failures)
+
+    # Layers without any item
+    # Both rails use every limited layer in this grid, so a layer that no segment
+    # reached points at currents or a layout that were not read whole.
+    for judge in judges:
+        if any(layer == "input" for layer, _ in judge.failures):
+            continue
+        for layer in tech.order:
+            if layer in tech.limit and judge.count[layer] == 0:
+                text = "no item was judged on this layer"
+                judge.fail(layer, text)
+                print(f"FAIL current/{judge.net}/{layer}: {text}")
+                failed += 1
+    rows = layer_rows(judges, tech)
     for line in summary:
         print(f"check_current: {line}")
 
     if arguments.report:
-        write_report(arguments.report, arguments, def_file, currents, judges, tech, summary, failed)
+        write_report(arguments.report, arguments, def_file, currents, judges, tech, summary, failed, rows)
+        print(f"check_current: report {arguments.report}")
     print(f"check_current: {'FAIL' if failed else 'PASS'}, {failed} failing items")
     return 1 if failed else 0
 
