@@ -120,9 +120,12 @@ check-floorplan-bad:
 # macro_offset at the slow corner
 CLOCK_ODB ?= $(ECO_RESULTS)/6_final.odb
 CLOCK_CORNERS := slow typ fast
+CLOCK_SPEF_DIR ?= build/signoff/yasso_mrc/parasitics
 check-clock:
 	status=0; for corner in $(CLOCK_CORNERS); do \
-		CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner openroad -exit -no_init scripts/check_clock.tcl || status=1; \
+		spef=$$(ls $(CLOCK_SPEF_DIR)/$${corner}_*.spef) || exit 1; \
+		CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
+			openroad -exit -no_init scripts/check_clock.tcl || status=1; \
 	done; exit $$status
 
 check-clock-bad:
@@ -152,13 +155,15 @@ check-trunk-bad:
 .PHONY: check-current check-current-bad
 CURRENT_DIR ?= build/signoff/yasso_mrc
 CURRENT_WORK ?= build/current
+CURRENT_REPORT ?= build/own/current_density.rpt
+CURRENT_RUN ?=
 CURRENT_LEFS := --tech-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
 	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(SRAM).lef
 check-current:
-	mkdir -p $(CURRENT_WORK)
+	mkdir -p $(CURRENT_WORK) $(dir $(CURRENT_REPORT))
 	python3 scripts/check_current.py $(CURRENT_LEFS) --net VDD --net VSS \
-		--report $(CURRENT_WORK)/current_density.rpt $(CURRENT_DIR)
+		--report $(CURRENT_REPORT) $(if $(CURRENT_RUN),--run '$(CURRENT_RUN)') $(CURRENT_DIR)
 
 check-current-bad:
 	python3 tests/cases/overloaded_strap.py $(CURRENT_DIR) $(CURRENT_WORK)/overloaded_strap
@@ -245,14 +250,18 @@ ECO_ODB ?= $(RESULTS)/6_final.odb
 ECO_SPEF_DIR ?= build/signoff/base/parasitics
 ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/yasso_mrc/eco
 ECO_INPUTS := flow/config.mk flow/eco.tcl flow/eco_clock.tcl flow/final_names.tcl flow/fastroute.tcl \
+	flow/set_rc.tcl flow/extract.tcl \
 	$(or $(SDC_FILE),constraints/yasso_mrc.sdc)
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=eco \
 	SRAM_LIBS=$(CURDIR)/$(WORK)/sram NUM_CORES=$(NUM_CORES)
 # Nets that the repair changes are timed on placement estimates until the
 # whole design is routed again, and on r07 the register-read paths lost
-# 0.4 ns and the macro pins 6% of slew in that route. The repair therefore
-# keeps 0.4 ns of setup and 15% of slew and capacitance in hand.
+# 0.4 ns and the macro pins 6% of slew in that route. Most of that loss was
+# sign-off's capacitance scaling, which the estimates now carry, but the
+# repair keeps 0.4 ns of setup and 15% of slew and capacitance in hand
+# until a run with the scaled estimates has measured what the route still
+# takes.
 ECO_SETUP_MARGIN ?= 0.4
 ECO_SLEW_MARGIN ?= 15
 ECO_CAP_MARGIN ?= 15
@@ -287,22 +296,81 @@ $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
 
+# Per-corner parasitics of the final database, extracted as sign-off does
+SPEF_CORNERS := slow typ fast
+$(ECO_RESULTS)/6_final_slow.spef $(ECO_RESULTS)/6_final_typ.spef $(ECO_RESULTS)/6_final_fast.spef &: \
+		$(ECO_RESULTS)/6_final.odb flow/corner_spefs.tcl flow/extract.tcl flow/set_rc.tcl
+	SPEF_ODB=$< SPEF_PREFIX=$(ECO_RESULTS)/6_final_rcx CORNERS="$(SPEF_CORNERS)" \
+		RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/corner_spefs.tcl
+	for corner in $(SPEF_CORNERS); do mv $(ECO_RESULTS)/6_final_rcx_$$corner.spef $(ECO_RESULTS)/6_final_$$corner.spef; done
+
+# The flow's own timing on the final database, one session a mode and
+# corner, for the correlation with sign-off. REPORT_SPEF_DIR can point at
+# sign-off's parasitics instead of the flow's.
+REPORT_ODB ?= $(ECO_RESULTS)/6_final.odb
+REPORT_SPEF_DIR ?= $(ECO_RESULTS)
+REPORT_OUT ?= build/own/timing
+REPORT_LIBERTY_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM)_slow_1p08V_125C.lib
+REPORT_LIBERTY_typ := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM)_typ_1p20V_25C.lib
+REPORT_LIBERTY_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM)_fast_1p32V_m55C.lib
+.PHONY: route-report
+route-report:
+	mkdir -p $(REPORT_OUT)
+	$(foreach corner,$(SPEF_CORNERS),spef=$$(ls $(REPORT_SPEF_DIR)/*$(corner)*.spef | head -1); test -s "$$spef" || exit 1; \
+		for mode in func shift mbist; do \
+			REPORT_ODB=$(REPORT_ODB) REPORT_SPEF=$$spef REPORT_SDC=constraints/$$mode.sdc \
+				REPORT_MODE=$$mode REPORT_CORNER=$(corner) REPORT_LIBERTY="$(REPORT_LIBERTY_$(corner))" \
+				REPORT_FILE=$(REPORT_OUT)/$${mode}_$(corner).tsv \
+				openroad -exit -no_init -threads 2 flow/route_report.tcl > $(REPORT_OUT)/$${mode}_$(corner).log 2>&1 & \
+		done; \
+		wait;)
+	grep -h '^route_report' $(REPORT_OUT)/*.log | sort | tee $(REPORT_OUT)/summary.txt
+	test $$(grep -c '^route_report' $(REPORT_OUT)/summary.txt) -eq 9
+
 # Hand-off views
 # Every view comes from one database. VIEW_ODB and the other sources can be
 # pointed at copies for a test, with VIEWS elsewhere. Each rule writes beside
-# its target and stops on a missing or empty output.
+# its target and stops on a missing or empty output, and every view is read
+# back by a check whose log under $(VIEWS)/checks is part of make views.
 VIEWS ?= build/views
 VIEW_ODB ?= $(ECO_RESULTS)/6_final.odb
 VIEW_GDS ?= $(ECO_RESULTS)/6_final.gds
 VIEW_NETLIST ?= $(ECO_RESULTS)/6_final.v
-VIEW_SPEF ?= $(ECO_RESULTS)/6_final.spef
+VIEW_SPEF_slow ?= $(ECO_RESULTS)/6_final_slow.spef
+VIEW_SPEF_typ ?= $(ECO_RESULTS)/6_final_typ.spef
+VIEW_SPEF_fast ?= $(ECO_RESULTS)/6_final_fast.spef
 VIEW_CORNERS := slow typ fast
-VIEW_FILES := $(addprefix $(VIEWS)/yasso_mrc,.gds .lef .v .sdc _nom.spef $(VIEW_CORNERS:%=_%.lib))
-.PHONY: views signoff signoff-run
-views: $(VIEW_FILES)
+VIEW_MODES := func shift mbist
+VIEW_FILES := $(addprefix $(VIEWS)/yasso_mrc,.gds .lef .v _pg.v _timing.v $(VIEW_CORNERS:%=_%.spef) \
+	$(VIEW_CORNERS:%=_%.lib) $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=_$(mode)_%.sdc)))
+VIEW_CHECKS := $(addprefix $(VIEWS)/checks/,gds.log lef.log netlist_flow.log netlist_power.log \
+	$(VIEW_CORNERS:%=lib_%.log) $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=sdc_$(mode)_%.log)))
+.PHONY: views views-bad views-margins signoff signoff-run
+views: $(VIEW_FILES) $(VIEW_CHECKS)
 
 # The final step writes these beside the database
 $(RESULTS)/6_final.v $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
+
+# Libraries and LEFs of each corner
+VIEW_LIBERTY_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(WORK)/sram/$(SRAM)_slow_1p08V_125C.lib
+VIEW_LIBERTY_typ := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(WORK)/sram/$(SRAM)_typ_1p20V_25C.lib
+VIEW_LIBERTY_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(WORK)/sram/$(SRAM)_fast_1p32V_m55C.lib
+VIEW_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+VIEW_CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(SRAM).lef
+
+# The corners' SPEFs come from one extraction with the capacitance scaled
+# per corner, so each must carry its own corner's unit
+VIEW_SPEF_SCALE_slow := 1.12
+VIEW_SPEF_SCALE_typ := 1
+VIEW_SPEF_SCALE_fast := 0.88
 
 define copy_view
 mkdir -p $(@D)
@@ -317,44 +385,131 @@ $(VIEWS)/yasso_mrc.gds: $(VIEW_GDS)
 $(VIEWS)/yasso_mrc.v: $(VIEW_NETLIST)
 	$(copy_view)
 
-# The kit's extraction rules hold one nominal model, so the flow's SPEF is
-# handed over as the nominal RC corner, and no slow or fast SPEF is written.
-$(VIEWS)/yasso_mrc_nom.spef: $(VIEW_SPEF)
-	$(copy_view)
+$(foreach corner,$(VIEW_CORNERS),$(eval $(VIEWS)/yasso_mrc_$(corner).spef: $(VIEW_SPEF_$(corner)) ; $$(copy_view)))
 
-$(VIEWS)/yasso_mrc.lef: flow/views.tcl $(VIEW_ODB)
+# The flow's netlist leaves out the antenna diodes, which load their nets
+# and which the SPEF names, so the timing netlist keeps them.
+$(VIEWS)/yasso_mrc_pg.v $(VIEWS)/yasso_mrc_timing.v: $(VIEWS)/yasso_mrc_%.v: scripts/view_netlist.tcl $(VIEW_ODB) | $(SRAM_COPIES)
 	mkdir -p $(@D)
-	VIEW_ODB=$(VIEW_ODB) VIEW_LEF=$@.new openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl
+	NETLIST_ODB=$(VIEW_ODB) NETLIST_OUT=$@.new NETLIST_KIND=$(if $(filter pg,$*),power,timing) \
+		NETLIST_LIBERTY="$(VIEW_LIBERTY_typ)" openroad -exit -no_init -threads $(NUM_CORES) scripts/view_netlist.tcl
 	test -s $@.new
 	mv $@.new $@
 
-# The views' SDC is generated here from the func mode's, never committed.
-# Its set_driving_cell is commented out, because write_timing_model counts
-# the clock port's driving cell into every arc of the models, and a top
-# would then read hold at the block's ports better than it is.
-$(VIEWS)/yasso_mrc.sdc: constraints/func.sdc
+$(VIEWS)/yasso_mrc.lef: scripts/view_lef.tcl $(VIEW_ODB)
 	mkdir -p $(@D)
-	grep -q '^set_driving_cell ' $<
-	(echo '# Generated by make views from $<, set_driving_cell left to sign-off'; \
-		sed 's/^set_driving_cell /# Sign-off only: &/' $<) > $@.new
-	! grep -q '^ *set_driving_cell' $@.new
+	LEF_ODB=$(VIEW_ODB) LEF_OUT=$@.new LEF_CELL_LEFS="$(VIEW_CELL_LEFS)" \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/view_lef.tcl
 	test -s $@.new
 	mv $@.new $@
 
-# Timing models, one openroad session a corner with only its Liberty read
-VIEW_LIBERTY_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(WORK)/sram/$(SRAM)_slow_1p08V_125C.lib
-VIEW_LIBERTY_typ := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(WORK)/sram/$(SRAM)_typ_1p20V_25C.lib
-VIEW_LIBERTY_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	$(WORK)/sram/$(SRAM)_fast_1p32V_m55C.lib
-$(VIEWS)/yasso_mrc_%.lib: flow/views.tcl $(VIEWS)/yasso_mrc.sdc $(VIEW_ODB) $(VIEW_SPEF) | $(SRAM_COPIES)
-	VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEWS)/yasso_mrc.sdc VIEW_CORNER=$* \
-		VIEW_LIBERTY="$(VIEW_LIBERTY_$*)" VIEW_LIB=$@.new \
+# SDC per mode and corner, with the port budgets resolved to numbers on this
+# layout, and the source SDC's worst slacks for the read-back
+define sdc_view
+$(VIEWS)/yasso_mrc_$(1)_$(2).sdc: scripts/write_sdc.tcl constraints/$(1).sdc $(VIEW_ODB) $(VIEW_SPEF_$(2)) | $(SRAM_COPIES)
+	mkdir -p $$(@D) $(VIEWS)/checks
+	SDC_SOURCE=constraints/$(1).sdc SDC_CORNER=$(2) SDC_ODB=$(VIEW_ODB) SDC_SPEF=$(VIEW_SPEF_$(2)) \
+		SDC_LIBERTY="$(VIEW_LIBERTY_$(2))" SDC_OUT=$$@.new SDC_SLACK=$(VIEWS)/checks/sdc_$(1)_$(2).slack \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/write_sdc.tcl
+	test -s $$@.new
+	mv $$@.new $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_view,$(mode),$(corner)))))
+
+# Timing models, one openroad session a corner with only its Liberty and
+# its SPEF read, constrained by its func SDC
+$(VIEWS)/yasso_mrc_%.lib: flow/views.tcl $(VIEWS)/yasso_mrc_func_%.sdc $(VIEW_ODB) $(VIEWS)/yasso_mrc_%.spef | $(SRAM_COPIES)
+	VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEWS)/yasso_mrc_$*.spef VIEW_SDC=$(VIEWS)/yasso_mrc_func_$*.sdc \
+		VIEW_CORNER=$* VIEW_LIBERTY="$(VIEW_LIBERTY_$*)" VIEW_LIB=$@.new \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl
 	test -s $@.new
-	grep -q 'cell *( *"\?yasso_mrc"\? *)' $@.new
 	mv $@.new $@
+
+# Read-back checks
+# A check's log is kept only when every item passed.
+define view_check
+mkdir -p $(@D)
+$(1) > $@.new 2>&1; status=$$?; grep -E '^(PASS|FAIL|note|view_check)' $@.new; exit $$status
+mv $@.new $@
+endef
+
+$(VIEWS)/checks/gds.log: scripts/view_check_gds.py $(VIEWS)/yasso_mrc.gds $(VIEWS)/yasso_mrc.lef
+	$(call view_check,$(PYTHON_EXE) scripts/view_check_gds.py $(VIEWS)/yasso_mrc.gds $(VIEWS)/yasso_mrc.lef)
+
+$(VIEWS)/checks/lef.log: scripts/view_check_lef.tcl $(VIEWS)/yasso_mrc.lef $(VIEW_ODB)
+	$(call view_check,CHECK_ODB=$(VIEW_ODB) CHECK_LEF=$(VIEWS)/yasso_mrc.lef openroad -exit -no_init scripts/view_check_lef.tcl)
+
+$(VIEWS)/checks/lib_%.log: scripts/view_check_lib.tcl $(VIEWS)/yasso_mrc_%.lib $(VIEWS)/yasso_mrc.lef $(VIEWS)/yasso_mrc_func_%.sdc
+	$(call view_check,CHECK_LIB=$(VIEWS)/yasso_mrc_$*.lib CHECK_CORNER=$* CHECK_LEF=$(VIEWS)/yasso_mrc.lef \
+		CHECK_TECH_LEF=$(VIEW_TECH_LEF) CHECK_CELL_LIB=$(firstword $(VIEW_LIBERTY_$*)) \
+		CHECK_SDC=$(VIEWS)/yasso_mrc_func_$*.sdc CHECK_WORK=$(VIEWS)/checks openroad -exit -no_init scripts/view_check_lib.tcl)
+
+VIEW_TIMING_CHECK = CHECK_LIBERTY="$(VIEW_LIBERTY_$(1))" CHECK_SPEF=$(VIEWS)/yasso_mrc_$(1).spef \
+	CHECK_SPEF_SCALE=$(VIEW_SPEF_SCALE_$(1)) CHECK_LEF=$(VIEWS)/yasso_mrc.lef sta -no_init -exit scripts/view_check_timing.tcl
+
+$(VIEWS)/checks/netlist_flow.log: scripts/view_check_timing.tcl $(VIEWS)/yasso_mrc.v $(VIEWS)/yasso_mrc_slow.spef $(VIEWS)/yasso_mrc.lef
+	$(call view_check,CHECK_KIND=flow CHECK_NETLIST=$(VIEWS)/yasso_mrc.v $(call VIEW_TIMING_CHECK,slow))
+
+$(VIEWS)/checks/netlist_power.log: scripts/view_check_timing.tcl $(VIEWS)/yasso_mrc_pg.v $(VIEWS)/yasso_mrc_slow.spef $(VIEWS)/yasso_mrc.lef
+	$(call view_check,CHECK_KIND=power CHECK_NETLIST=$(VIEWS)/yasso_mrc_pg.v $(call VIEW_TIMING_CHECK,slow))
+
+# Each SDC on the timing netlist and its corner's SPEF must give the source
+# SDC's worst setup and hold slack within 1 ps
+define sdc_check
+$(VIEWS)/checks/sdc_$(1)_$(2).log: scripts/view_check_timing.tcl $(VIEWS)/yasso_mrc_timing.v $(VIEWS)/yasso_mrc_$(2).spef \
+		$(VIEWS)/yasso_mrc_$(1)_$(2).sdc $(VIEWS)/yasso_mrc.lef
+	$$(call view_check,CHECK_KIND=timing CHECK_NETLIST=$(VIEWS)/yasso_mrc_timing.v CHECK_SDC=$(VIEWS)/yasso_mrc_$(1)_$(2).sdc \
+		CHECK_SLACK=$(VIEWS)/checks/sdc_$(1)_$(2).slack $$(call VIEW_TIMING_CHECK,$(2)))
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_check,$(mode),$(corner)))))
+
+# The same checks on bad copies of the views, each of which must fail on
+# its item: a GDS whose top cell is another, a LEF with one pin moved, a
+# Liberty cut in half, a netlist cut in half, a slow SPEF with the typical
+# unit, and an SDC that names a port the block does not have
+VIEW_BAD := $(VIEWS)/bad
+views-bad: $(VIEW_FILES)
+	mkdir -p $(VIEW_BAD)
+	$(PYTHON_EXE) tests/cases/view_renamed_gds.py $(VIEW_BAD)/renamed.gds
+	! $(PYTHON_EXE) scripts/view_check_gds.py $(VIEW_BAD)/renamed.gds $(VIEWS)/yasso_mrc.lef > $(VIEW_BAD)/renamed_gds.log
+	grep '^FAIL' $(VIEW_BAD)/renamed_gds.log
+	grep -q '^FAIL top_cell:' $(VIEW_BAD)/renamed_gds.log
+	tests/cases/view_moved_pin.sh $(VIEWS)/yasso_mrc.lef $(VIEW_BAD)/moved_pin.lef
+	! CHECK_ODB=$(VIEW_ODB) CHECK_LEF=$(VIEW_BAD)/moved_pin.lef openroad -exit -no_init scripts/view_check_lef.tcl > $(VIEW_BAD)/moved_pin.log
+	grep '^FAIL' $(VIEW_BAD)/moved_pin.log
+	grep -q '^FAIL pins: .*hdr_data\[0\]' $(VIEW_BAD)/moved_pin.log
+	tests/cases/view_truncated.sh $(VIEWS)/yasso_mrc_fast.lib $(VIEW_BAD)/truncated_fast.lib
+	! CHECK_LIB=$(VIEW_BAD)/truncated_fast.lib CHECK_CORNER=fast CHECK_LEF=$(VIEWS)/yasso_mrc.lef \
+		CHECK_TECH_LEF=$(VIEW_TECH_LEF) CHECK_CELL_LIB=$(firstword $(VIEW_LIBERTY_fast)) \
+		CHECK_SDC=$(VIEWS)/yasso_mrc_func_fast.sdc CHECK_WORK=$(VIEW_BAD) \
+		openroad -exit -no_init scripts/view_check_lib.tcl > $(VIEW_BAD)/truncated_lib.log
+	grep '^FAIL' $(VIEW_BAD)/truncated_lib.log
+	grep -q '^FAIL lib_read:' $(VIEW_BAD)/truncated_lib.log
+	tests/cases/view_truncated.sh $(VIEWS)/yasso_mrc_timing.v $(VIEW_BAD)/truncated_timing.v
+	! CHECK_KIND=timing CHECK_NETLIST=$(VIEW_BAD)/truncated_timing.v $(call VIEW_TIMING_CHECK,slow) > $(VIEW_BAD)/truncated_netlist.log
+	grep '^FAIL' $(VIEW_BAD)/truncated_netlist.log
+	grep -q '^FAIL netlist:' $(VIEW_BAD)/truncated_netlist.log
+	tests/cases/view_typical_unit.sh $(VIEWS)/yasso_mrc_slow.spef $(VIEW_BAD)/typical_unit_slow.spef
+	! CHECK_KIND=timing CHECK_NETLIST=$(VIEWS)/yasso_mrc_timing.v CHECK_LIBERTY="$(VIEW_LIBERTY_slow)" \
+		CHECK_SPEF=$(VIEW_BAD)/typical_unit_slow.spef CHECK_SPEF_SCALE=$(VIEW_SPEF_SCALE_slow) \
+		CHECK_LEF=$(VIEWS)/yasso_mrc.lef sta -no_init -exit scripts/view_check_timing.tcl > $(VIEW_BAD)/typical_unit.log
+	grep '^FAIL' $(VIEW_BAD)/typical_unit.log
+	grep -q '^FAIL spef_unit:' $(VIEW_BAD)/typical_unit.log
+	tests/cases/view_missing_port.sh $(VIEWS)/yasso_mrc_func_slow.sdc $(VIEW_BAD)/missing_port_func_slow.sdc
+	! CHECK_KIND=timing CHECK_NETLIST=$(VIEWS)/yasso_mrc_timing.v CHECK_SDC=$(VIEW_BAD)/missing_port_func_slow.sdc \
+		CHECK_SLACK=$(VIEWS)/checks/sdc_func_slow.slack $(call VIEW_TIMING_CHECK,slow) > $(VIEW_BAD)/missing_port.log
+	grep '^FAIL' $(VIEW_BAD)/missing_port.log
+	grep -q '^FAIL sdc_read: .*hdr_strobe' $(VIEW_BAD)/missing_port.log
+
+# Worst setup and hold slack per port group, mode and corner on the views
+views-margins: $(VIEW_FILES)
+	mkdir -p $(VIEWS)/margins
+	$(foreach corner,slow fast,$(foreach mode,$(VIEW_MODES),MARGIN_NETLIST=$(VIEWS)/yasso_mrc_timing.v \
+		MARGIN_SPEF=$(VIEWS)/yasso_mrc_$(corner).spef MARGIN_SDC=$(VIEWS)/yasso_mrc_$(mode)_$(corner).sdc \
+		MARGIN_LIBERTY="$(VIEW_LIBERTY_$(corner))" sta -no_init -exit scripts/view_port_margins.tcl \
+		> $(VIEWS)/margins/$(mode)_$(corner).log || exit 1;))
+	grep -h '^port_margin' $(VIEWS)/margins/*.log | tee $(VIEWS)/margins/port_margins.rpt
+	test $$(grep -c '^port_margin' $(VIEWS)/margins/port_margins.rpt) -gt 0
 
 # Sign-off
 # Every step runs whatever failed before it, and a summary closes the run.

@@ -1,24 +1,14 @@
-# Abstract or one corner's timing model of the block (openroad -exit -no_init)
+# One corner's timing model of the block (openroad -exit -no_init)
 
 set odb_file $::env(VIEW_ODB)
-set lef_file [expr {[info exists ::env(VIEW_LEF)] ? $::env(VIEW_LEF) : ""}]
-set lib_file [expr {[info exists ::env(VIEW_LIB)] ? $::env(VIEW_LIB) : ""}]
-if {($lef_file eq "") == ($lib_file eq "")} {
-  error "set exactly one of VIEW_LEF and VIEW_LIB"
-}
-
-# Abstract
-if {$lef_file ne ""} {
-  read_db $odb_file
-  write_abstract_lef -bloat_occupied_layers $lef_file
-  puts "Abstract of $odb_file written to $lef_file"
-  exit
-}
+set lib_file $::env(VIEW_LIB)
+set spef_file $::env(VIEW_SPEF)
+set sdc_file $::env(VIEW_SDC)
+set corner $::env(VIEW_CORNER)
 
 # Libraries of this corner alone
 # With several corners in one session the fast model gets the slow corner's
 # clock-to-output, which hides hold misses at the top.
-set corner $::env(VIEW_CORNER)
 if {[llength $::env(VIEW_LIBERTY)] == 0} {
   error "no Liberty files for corner '$corner'"
 }
@@ -26,27 +16,26 @@ foreach library $::env(VIEW_LIBERTY) {
   read_liberty $library
 }
 read_db $odb_file
+read_spef $spef_file
 
-# Parasitics
-# The kit's extraction rules hold one nominal model, so every corner reads
-# the same SPEF. A database without one (a placed copy under test) gets
-# placement estimates and ideal clocks, and its models are no hand-off views.
-set spef_file [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : ""}]
-if {$spef_file ne ""} {
-  read_spef $spef_file
-  set ::clock_tree_built 1
-  set source "SPEF $spef_file"
-} else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
-  set ::clock_tree_built 0
-  set source "estimated from placement, clocks ideal"
+# Constraints of the corner's func SDC without set_driving_cell, because
+# write_timing_model counts the clock port's driving cell into every arc
+# of the model, and a top would then read hold at the block's ports better
+# than it is.
+set input [open $sdc_file]
+set constraints [read $input]
+close $input
+set model_sdc $lib_file.sdc
+set output [open $model_sdc w]
+foreach line [split $constraints \n] {
+  if {![regexp {^\s*set_driving_cell } $line]} {
+    puts $output $line
+  }
 }
-
-# Constraints, read after the parasitics so that the port budgets count from
-# the mean clock arrival on the real wires
-read_sdc $::env(VIEW_SDC)
+close $output
+read_sdc $model_sdc
+file delete $model_sdc
 
 # Timing model
 write_timing_model -library_name yasso_mrc_$corner -cell_name yasso_mrc $lib_file
-puts "Timing model of $odb_file at the $corner corner, parasitics $source, written to $lib_file"
+puts "Timing model of $odb_file at the $corner corner with $spef_file and $sdc_file written to $lib_file"

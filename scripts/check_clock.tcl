@@ -43,8 +43,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 unset_timing_derate
 
-# Parasitics: sign-off's extraction if given, else the router's wires, else
-# the global routes, else placement
+# Parasitics: sign-off's extraction, else the global routes, else placement
 set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
@@ -60,9 +59,10 @@ if {$spef_file ne ""} {
     read_spef $spef_file
     set source "SPEF $spef_file"
 } elseif {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-    set source "extracted from the routed wires"
+    # A nominal extraction here read r07's skew 0.2 ns better than sign-off's
+    # parasitics do, so a routed database is judged on those alone.
+    judge parasitics 0 "routed database without sign-off's SPEF (set CLOCK_SPEF)"
+    finish
 } else {
     # Clock wires as the flow routes them, on Metal4 and Metal5
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

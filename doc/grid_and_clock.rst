@@ -1,0 +1,225 @@
+Yasso-MRC power grid and clock trunks
+=====================================
+
+``yasso_mrc`` is a 2919.36 x 1946.70 um block with its core 30.24 um inside
+the die edge. Sixteen SRAM strips stand in two rows, with a 325 um spine
+between them, four channels and a 60 um middle gap. The grid and the clock
+trunk are both built around that floorplan. This note gives what a chip
+integrator needs from them. Every figure names the run that measured it.
+Run r07 is the timing ECO of r05's routed database and the layout that the
+hand-off views are built from. The ECO changed no supply shape, so figures
+that r05 measured on the grid still hold for r07.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Layer
+     - Width
+     - Run and pitch
+   * - Metal1
+     - 0.44 um
+     - Cell rails on every row, joined to TopMetal1 by via stacks.
+   * - Metal5
+     - 2.0 um
+     - Over the SRAM strips only, east-west over every other pair of the
+       macros' Metal4 supply lines (22.48 um pitch).
+   * - TopMetal1
+     - 3.7 um
+     - 27 stripes per rail, north-south over the whole core, placed per
+       strip column and channel (see below).
+   * - TopMetal2
+     - 6.0 um
+     - East-west stripes, one VDD and one VSS every 75.6 um (49 stripes).
+   * - Ring
+     - 10 um
+     - TopMetal2 along the north and south edges, TopMetal1 along the east
+       and west edges, 2 um outside the core, its two rails 5 um apart.
+
+The widths come from three constraints.
+
+* IR drop. With both ends of every stripe fed, the drop along the
+  TopMetal1 stripes scales with 1 / (N x w). Our estimate for 27 stripes of
+  3.7 um per rail (N x w = 99.9 um) is 7.8 mV at the peak workload, against
+  a budget of 1.6% (19.2 mV). Sign-off measured 6.98 mV (0.58%) on VDD and
+  7.22 mV (0.60%) on VSS on r07.
+* Current density. Every wire and cut is held to 70% of 60% of the
+  technology LEF's DC limit at 1.25 times the workload's current. A 3.7 um
+  TopMetal1 stripe then carries 23 mA and a 10 um tap 67 mA, about twice
+  the even share. ``make check-current`` on r05 gave a worst of 0.673 of
+  the allowed density, on a Metal1 rail.
+* The macros' Metal4 straps. Once a strip is turned, its ``VDD!`` lines run
+  east-west but only across a 38.8 um band beside the pin edge, and
+  ``VDDARRAY!`` covers the rest. A stripe over the array meets only four of
+  the 68 ``VDD!`` lines, so each strip column gets a VDD stripe over its pin
+  band and a VSS, VDD, VSS set over the array. Each channel, the middle gap
+  and the two zones get stripes of both rails over their rows, because
+  Metal1 stops at the macros. The Metal5 stripes join the ``VDD!`` and
+  ``VDDARRAY!`` pieces of each line and add via stacks.
+
+The IR drop and current figures rest on the SRAM's LEF abstract, in which
+the macro's current enters at its supply pins, and on sign-off's power at
+the typical corner. They are estimates for anything inside a macro.
+
+The kit's rule TM2.bR asks 5 um beside TopMetal2 lines wider than 2.5 um
+over a parallel run of 50 um. The ring's rails stand 5 um apart for it, and
+the block's routing keeps 5 um off every wide TopMetal2 strap. A chip wire on
+TopMetal2 beside the block's ring must keep the same distance. The LEF
+carries these keep-outs as obstructions.
+
+Supply pins
+-----------
+
+Each rail has ten pins of 20 x 10 um on TopMetal2, five on the ring along
+the north edge and five along the south edge, centred at x = 316.13,
+887.905, 1459.68, 2031.455 and 2603.23 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Strap
+     - Pin centres, south edge
+     - Pin centres, north edge
+   * - ``VDD``
+     - outer
+     - y = 8.24 um
+     - y = 1938.46 um
+   * - ``VSS``
+     - inner
+     - y = 23.24 um
+     - y = 1923.46 um
+
+The chip must feed all ten pins of each rail, because the drop above
+assumes every stripe fed from both ends. Sign-off puts its sources at the
+pin centres, so the drop in the chip's own feed comes on top of the
+block's.
+
+The VDD pins sit on the outer strap and are reached on TopMetal2 straight
+across the die edge. The LEF keeps a corridor open from the edge to each
+of them. The VSS pins sit on the inner strap, which the VDD ring encloses
+on TopMetal2 and TopMetal1 alike, so the chip's VSS must come in on
+TopMetal1 under the VDD strap and rise through TopVia2 into each VSS pin.
+TopMetal1 is free from the die edge to the VSS pins, apart from a VDD
+stripe at x = 308.83 to 312.53 um under the westmost pair, which leaves a
+window of about 12 um (x = 314.2 to 326.1 um) there. These windows are
+what the LEF's TopMetal1 obstructions leave open.
+
+Clock
+-----
+
+``clk_core`` enters on Metal2 at the middle of the north edge, at
+x = 1459.68 um over the middle gap between banks 3 and 4, with
+``rst_core_n`` 10 um east of it. The root buffer ``clk_core_root``
+(``sg13g2_buf_16``) stands under the pin. The trunk net ``clk_core_trunk``
+runs on Metal4 straight down the middle gap at x = 1454.4 um, about 930 um,
+to the centre of the spine and turns onto Metal5 to the two centre buffers
+``clk_core_centre_west`` and ``clk_core_centre_east``. Their branch nets run
+along the spine to six tap buffers, which in r07 stand at these points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap buffer
+     - x (um)
+     - Serves
+   * - ``clk_core_tap_zone_west``
+     - 211.2
+     - input stage and key builder
+   * - ``clk_core_tap_channel0`` to ``channel3``
+     - 766.1, 1189.4, 1730.9, 2241.6
+     - the macro clock pins and flops of each channel
+   * - ``clk_core_tap_zone_east``
+     - 2681.3
+     - resolution, counters, result registers
+
+The tree builder makes the leaf trees below the taps, with at most eight
+sinks per buffer and a buffer every 200 um. Clock nets route on Metal4 and
+Metal5. Every clock net above the leaves, 801 of the 1,640 clock nets in
+r07, carries the rule ``clock_double`` of twice the minimum width and
+spacing (0.40 um and 0.42 um on Metal2 to Metal5), for the same 15-year
+life as the grid. The leaf nets keep the default rule. Where the router
+reaches a buffer's pin it draws the access piece on Metal2 at the minimum
+width, so 343 of the 801 nets are not double width over their whole length
+(r07, ``make check-trunk``). This is open.
+
+The trunk and leaves hold 1,336 ``sg13g2_buf_16``, 141 clock gates
+(``sg13g2_slgcp_1``) and 161 delay cells for balancing. ``clk_reg`` has its
+own small tree in the north-east corner, under its pin at x = 2534.88 um.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock check measures the tree without OCV derates. On r07 it was run
+twice, once on the flow's own extraction (``make check-clock``, the figure
+the README quotes) and once on sign-off's SPEFs, which scale the
+capacitance by 1.12 at slow and 0.88 at fast. The views carry sign-off's
+parasitics, so an integrator should use the second set. The targets are
+insertion at most 3.0 ns and skew within 0.6 ns over every sink, the 32
+macro clock pins included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, flow extraction
+     - Skew, flow extraction
+     - Insertion, sign-off SPEF
+     - Skew, sign-off SPEF
+     - Mean register arrival, sign-off SPEF
+   * - slow
+     - 1.607 ns
+     - 0.495 ns
+     - 2.174 ns
+     - 0.690 ns (over target)
+     - 1.982 ns
+   * - typ
+     - 1.028 ns
+     - 0.321 ns
+     - 1.461 ns
+     - 0.488 ns
+     - 1.298 ns
+   * - fast
+     - 0.698 ns
+     - 0.216 ns
+     - 1.044 ns
+     - 0.365 ns
+     - 0.905 ns
+
+On ``clk_reg`` the insertion is 0.555, 0.360 and 0.253 ns and the skew
+0.136, 0.096 and 0.075 ns at slow, typ and fast on sign-off's SPEFs.
+
+The port budgets count from the mean register arrival in the last column,
+and sign-off reads the same figure. The Liberty models carry the clock's
+insertion in their arcs, so a top does not add it again.
+
+Macro clock offset
+~~~~~~~~~~~~~~~~~~
+
+The macro leaf nets leave the tree one level early, so the SRAM clock pins
+run ahead of the registers' mean arrival. That gives the SRAM read path its
+margin at the slow corner. The target is 0.2 to 0.4 ns early at slow, and
+no later than the registers at fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Flow extraction (r07)
+     - Sign-off SPEF (r07)
+   * - slow
+     - 0.274 to 0.378 ns early
+     - 0.414 to 0.497 ns early (over target)
+   * - typ
+     - 0.177 to 0.243 ns early
+     - 0.277 to 0.325 ns early
+   * - fast
+     - 0.120 to 0.165 ns early
+     - 0.197 to 0.226 ns early
+
+On sign-off's parasitics the slow-corner skew and offset are over their
+targets, which the flow's own extraction does not show. Both are open until
+the clock check reads sign-off's SPEFs and the tree is rebalanced on them.

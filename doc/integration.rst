@@ -1,0 +1,399 @@
+Yasso-MRC integration notes
+===========================
+
+``yasso_mrc`` is hardened as one flat block of 2919.36 x 1946.70 um on IHP
+SG13G2, with routing on Metal1 to TopMetal2. The parser connects on the west
+edge, the replicator on the east edge, the register port, clocks and resets
+on the north edge and the test pins on the south edge. The supply enters at
+ten TopMetal2 pins per rail along the north and south edges. This note
+gives what a chip team needs to place, connect, time and test the block.
+The figures come from run r07, the layout that the views are built from,
+and will be updated with the next run. The grid and the clock tree are
+described in Yasso-MRC power grid and clock trunks, and the behaviour at
+the ports in Yasso-MRC interface.
+
+Pins
+----
+
+Signal pins are 1.0 um deep at the die edge, on the routing tracks, and
+their positions are those of the LEF view. Buses run with the high bit
+first from the top of the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 42 38
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - West
+     - Metal3
+     - ``hdr_data[255:128]``
+     - y = 1906.38 down to 1038.24
+   * - West
+     - Metal3
+     - ``hdr_valid``, ``hdr_ready``, ``hdr_meta[15:0]``
+     - y = 1031.52 down to 915.18, level with the spine
+   * - West
+     - Metal3
+     - ``hdr_data[127:0]``
+     - y = 908.46 down to 40.32
+   * - East
+     - Metal3
+     - ``res_match[63:0]`` (rules from the north row)
+     - y = 1906.38 down to 1223.04
+   * - East
+     - Metal3
+     - ``res_valid``, ``res_hit``, ``res_first``, ``res_count``,
+       ``res_ports``, ``res_meta``
+     - y = 1212.12 down to 734.58
+   * - East
+     - Metal3
+     - ``res_match[127:64]`` (rules from the south row)
+     - y = 723.66 down to 40.32
+   * - North
+     - Metal2
+     - ``clk_core``, ``rst_core_n``
+     - x = 1459.68 and 1469.76, over the clock trunk
+   * - North
+     - Metal2
+     - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_ack``,
+       ``reg_addr``, ``reg_wdata``, ``reg_rdata``
+     - x = 2534.88 to 2879.04, above the register port
+   * - South
+     - Metal2
+     - ``test_mode``, ``scan_en``, ``mbist_done``, ``mbist_en``,
+       ``mbist_fail``, ``mbist_start``
+     - x = 1444.80 to 1475.04, under the BIST controller
+   * - South
+     - Metal2
+     - ``scan_in[k]`` and ``scan_out[k]``, 6 um apart
+     - pairs at x = 214, 653, 1176, 1738, 2261, 2587, 2699, 2811
+
+The LEF obstructs Metal1 to Metal5 over the whole block except a cut-out of
+one minimum spacing around each pin. On TopMetal1 and TopMetal2 it obstructs
+the shapes that the block uses (grid stripes, ring, the 5 um keep-outs
+beside wide TopMetal2 straps and the few signal wires there) and leaves the
+rest open. We advise against routing chip signals over the block, because
+the block's views do not include their coupling. Each input pin carries
+the gate area behind it (``ANTENNAGATEAREA``) and each output pin its
+driver's diffusion area (``ANTENNADIFFAREA``). The LEF does not give the
+metal area inside the block on a pin's net.
+
+Supply pins
+-----------
+
+``VDD`` and ``VSS`` each have ten pins of 20 x 10 um on TopMetal2, five along
+the north edge and five along the south edge, and the chip must feed all
+of them. The VDD pins can be reached on TopMetal2 across the die edge. The
+VSS pins lie inside the VDD ring and must be fed from TopMetal1 through
+TopVia2. Positions and the TopMetal1 windows are given in Yasso-MRC power
+grid and clock trunks. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to
+``VDD`` inside the block.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func, mbist)
+     - Period (shift)
+     - Uncertainty, setup / hold
+   * - ``clk_core``
+     - 8 ns (125 MHz)
+     - 40 ns
+     - 0.25 / 0.05 ns
+   * - ``clk_reg``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 0.6 / 0.05 ns
+
+The two clocks are asynchronous to each other. The block has its own
+balanced tree behind each clock pin, and its timing models include that
+insertion in their arcs, so the chip times up to the clock pins only. The
+insertion at each corner is given in Yasso-MRC power grid and clock
+trunks.
+
+Each reset is asserted asynchronously and released through its own
+synchronizer, two edges of its clock after the pin rises. Both clocks must
+run during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles (128 ns)
+     - key pipeline, configuration, counters, update engine, BIST controller
+   * - ``rst_reg_n``
+     - 8 ``clk_reg`` cycles (160 ns)
+     - register side of the crossing, ``reg_ack``, ``reg_rdata``
+   * - both, at power-up
+     - 160 ns together
+     -
+
+The SDC bounds each reset pin to 8 ns with the clock latency ignored and
+has no hold check on it. In scan shift ``test_mode`` bypasses both
+synchronizers, so the resets must be held high through shift.
+
+Port budgets
+------------
+
+The SDC views give every budget from the mean clock arrival at the block's
+registers, as the specification does. Inputs are driven by ``sg13g2_buf_4``
+and outputs see 20 fF in every mode. Minimum delays are 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func, mbist (max)
+     - shift (max)
+   * - ``hdr_valid``, ``hdr_data``, ``hdr_meta`` (in)
+     - ``clk_core``
+     - 3.6 ns
+     - 20 ns
+   * - ``hdr_ready``, ``res_*`` (out)
+     - ``clk_core``
+     - 4.0 ns
+     - 20 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (in)
+     - ``clk_reg``
+     - 9.0 ns
+     - 20 ns
+   * - ``reg_ack``, ``reg_rdata`` (out)
+     - ``clk_reg``
+     - 9.0 ns
+     - 20 ns
+   * - ``test_mode``, ``scan_en``, ``mbist_en``, ``mbist_start``,
+       ``scan_in[6:0]`` (in)
+     - ``clk_core``
+     - 4.0 ns
+     - 20 ns
+   * - ``mbist_done``, ``mbist_fail``, ``scan_out[6:0]`` (out)
+     - ``clk_core``
+     - 4.0 ns
+     - 20 ns
+   * - ``scan_in[7]`` (in), ``scan_out[7]`` (out)
+     - ``clk_reg``
+     - 10.0 ns
+     - 20 ns
+   * - ``rst_core_n``, ``rst_reg_n`` (in)
+     - none
+     - ``set_max_delay`` 8 ns
+     - ``set_max_delay`` 8 ns
+
+The modes set ``test_mode``, ``scan_en`` and ``mbist_en`` by case analysis:
+all three at 0 in ``func``, ``mbist_en`` at 1 in ``mbist``, and
+``test_mode`` and ``scan_en`` at 1 in ``shift``.
+
+The source constraints find the mean arrival on the layout at run time
+with a helper of the sign-off command, which a chip team does not have. The
+SDC views have it resolved to numbers, one file per mode and corner. Each
+budget counts from one reference register whose arrival is nearest the
+mean, at its late arrival for a maximum delay and its early arrival for a
+minimum delay. For r07 these are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core``, late / early (func)
+     - ``clk_core``, late / early (mbist)
+     - ``clk_reg``, late / early
+   * - slow
+     - 2.0808 / 1.8826 ns
+     - 2.0865 / 1.8877 ns
+     - 0.4693 / 0.4246 ns
+   * - typ
+     - 1.3633 / 1.2335 ns
+     - 1.3675 / 1.2372 ns
+     - 0.3051 / 0.2761 ns
+   * - fast
+     - 0.9501 / 0.8596 ns
+     - 0.9535 / 0.8627 ns
+     - 0.2121 / 0.1919 ns
+
+For example, the parser's 3.6 ns becomes ``set_input_delay -max 5.6807``
+on ``clk_core`` in ``yasso_mrc_func_slow.sdc``, and the replicator's 4.0 ns
+becomes ``set_output_delay -max 1.9192``. The shift mode uses the func
+figures. Read on the timing netlist with the same corner's SPEF, every one
+of the nine SDC views gives the source constraints' worst setup and hold
+slack within 0.1 ps.
+
+Hold margin at the ports
+------------------------
+
+The table gives the worst hold slack of each port group at the fast corner
+on r07, with sign-off's parasitics and the SDC views, so with the 0 ns
+minimum delays and the 0.05 ns hold uncertainty already counted. An input
+group with slack ``s`` still holds if its data changes up to ``s`` before
+the mean clock arrival. An output group with slack ``s`` meets a receiver
+that asks up to ``s`` of hold beyond the 0.05 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - func
+     - shift
+     - mbist
+     - Worst port
+   * - parser inputs
+     - 0.168 ns
+     - 0.168 ns
+     - 0.171 ns
+     - ``hdr_data[249]``
+   * - ``hdr_ready``
+     - 0.286 ns
+     - 0.286 ns
+     - 0.283 ns
+     -
+   * - replicator outputs
+     - 0.157 ns
+     - 0.157 ns
+     - 0.154 ns
+     - ``res_match[3]``
+   * - register inputs
+     - 0.133 ns
+     - 0.133 ns
+     - 0.133 ns
+     - ``reg_addr[6]``
+   * - register outputs
+     - 0.179 ns
+     - 0.179 ns
+     - 0.179 ns
+     - ``reg_rdata[2]``
+   * - test inputs
+     - 0.139 ns
+     - 0.139 ns
+     - 0.142 ns
+     - ``scan_in[3]``
+   * - test outputs
+     - 0.255 ns
+     - 0.255 ns
+     - 0.252 ns
+     - ``scan_out[6]``
+
+The resets have no hold check. ``make views-margins`` writes this table at
+the slow and fast corners, with setup too.
+
+Test
+----
+
+Scan shift runs with ``test_mode`` and ``scan_en`` high, both resets high
+and both clocks at 25 MHz. ``test_mode`` opens every clock gate, bypasses
+the reset synchronizers and holds both macro enables low, so shifting never
+writes an SRAM. There are eight chains from ``scan_in[k]`` to
+``scan_out[k]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (r07 netlist)
+   * - 0, 3
+     - ``clk_core``
+     - 718 flops
+   * - 1, 2, 4, 5, 6
+     - ``clk_core``
+     - 719 flops
+   * - 7
+     - ``clk_reg``
+     - 85 flops
+
+One load therefore takes 719 shifts, 28.8 us at 40 ns. Only the shift is a
+timed mode. A capture cycle (``scan_en`` low) has no constraints of its own
+and should run at the shift rate.
+
+Memory BIST runs March C- on all sixteen SRAMs at the functional clock:
+
+1. Raise ``mbist_en`` and hold it for at least 16 ``clk_core`` edges.
+   ``hdr_ready`` falls at the first edge that sees it high, and a rule
+   write in progress is abandoned.
+2. Raise ``mbist_start``. The block is ready 12 edges after ``mbist_en`` was
+   seen, and an earlier rising edge is held until then.
+3. ``mbist_done`` rises 11,268 edges after the start edge, and ``mbist_fail``
+   shows whether any macro failed. ``BIST_STATUS`` has a fail bit per macro.
+4. Lower ``mbist_en``. Within 12 edges ``RULE_ENABLE`` is cleared and
+   ``hdr_ready`` rises. The tables are overwritten, so the host must write
+   every rule again before enabling it.
+
+The scan shift and BIST simulations pass on the r07 netlist (``make
+sim-scan``, ``make sim-mbist``).
+
+Views
+-----
+
+``make views`` writes the views into ``build/views`` from the ECO stage's
+final database and reads each one back. A view whose check fails stops the
+target, and the check logs stay in ``build/views/checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 48 22
+
+   * - File
+     - Contents
+     - Corner
+   * - ``yasso_mrc.gds``
+     - Layout with filler cells and the SRAM cells
+     - all
+   * - ``yasso_mrc.lef``
+     - Abstract: pins, supply pins, obstructions, antenna areas
+     - all
+   * - ``yasso_mrc.v``
+     - The flow's final netlist, without supplies, fill or antenna diodes
+     - all
+   * - ``yasso_mrc_pg.v``
+     - Netlist with ``VDD`` and ``VSS`` on every cell, physical-only cells
+       left out as in ``yasso_mrc.v``
+     - all
+   * - ``yasso_mrc_timing.v``
+     - Netlist for timing with the SPEFs, with the 1,013 antenna diodes
+     - all
+   * - ``yasso_mrc_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing models of the block, each written with its corner's cells,
+       SRAM view and SPEF alone
+     - 1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C
+   * - ``yasso_mrc_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Sign-off's extraction, capacitance scaled by 1.12, 1 and 0.88
+     - as named
+   * - ``yasso_mrc_MODE_CORNER.sdc``
+     - Constraints of ``func``, ``shift`` and ``mbist`` with resolved budgets
+     - as named
+
+Use ``yasso_mrc_timing.v`` for flat timing. The SPEFs name the antenna
+diodes, which load their nets, and with ``yasso_mrc.v`` 65 nets are left
+partly annotated. On r07 that moved the worst hold at slow by 40 ps.
+
+The fast corner's SRAM view is characterized at -55 C and the cells' at
+-40 C. Sign-off and the views use them together as the fast corner.
+
+What is estimated or open
+-------------------------
+
+These items come from run r07 and will be updated with the next run.
+
+* Setup misses by 0.308 ns at the slow corner in ``func`` and ``mbist``, on
+  seven register-read endpoints into ``u_reg_core/xfer_rdata``. The
+  timing models carry these paths only where they reach a port, so the
+  miss is inside the block.
+* Slew misses its limit on 19 SRAM input pins, up to 0.631 ns against the
+  macro's 0.595 ns.
+* The clock trunk rule is not kept where the router reaches a buffer's pin
+  on Metal2, on 343 of the 801 nets above the leaves.
+* On sign-off's parasitics the clock skew at slow is 0.690 ns against the
+  0.6 ns target, and the SRAM clock pins run 0.414 to 0.497 ns early
+  against 0.2 to 0.4 ns.
+* IR drop and current density rest on the SRAM's LEF abstract and on the
+  typical corner's power, so they are estimates inside the macros.
+* The LEF gives no metal area inside the block for the antenna check at
+  the chip.
