@@ -284,3 +284,15 @@ found.
        specification's current-density section.
      - ``make check-current``
      - closed
+   * - F10
+     - ``make check-clock`` extracted the routed layout itself at nominal,
+       with the database's 2 ohm cuts. On r07 it read the slow skew as
+       0.495 ns and the macro pins 0.274 to 0.378 ns early, where sign-off's
+       parasitics give 0.690 ns and 0.414 to 0.497 ns, both outside their
+       targets.
+     - high
+     - The check now times a routed database on sign-off's per-corner SPEF
+       and fails without one. The tree is balanced on the scaled estimates
+       of F1.
+     - ``make check-clock`` on the next routed run
+     - open
