@@ -265,9 +265,11 @@ found.
        "BIST write enable inverted" looked observable through ``mbist_fail``.
      - medium
      - Each survivor is listed below with its argument, and the bench gained
-       checks where a port sequence shows one.
-     - ``signoff run --only mutants``
-     - see below
+       checks where a port sequence shows one. ``wen_d`` inverted turns every
+       BIST read into a write-through, which the kit's fault-free macro
+       model answers with the expected pattern, so no port sequence shows it.
+     - ``signoff run --only mutants`` (default draw and seeds 2 and 3)
+     - closed
    * - F8
      - Hold at the macro address pins was +0.009 ns at fast on r05 (R11).
      - medium
@@ -296,3 +298,125 @@ found.
        of F1.
      - ``make check-clock`` on the next routed run
      - open
+
+Mutant survivors
+----------------
+
+The default draw of ``signoff run signoff/yasso_mrc.toml --only mutants`` leaves
+the first four mutants below, and none of them changes an output under a legal
+port sequence. The draws with ``--seed 2`` and ``--seed 3`` were run as well to
+look for weak spots in the testbench. The mutants they showed that a port
+sequence can reach are now caught by the run named in the last column. The
+others need more than 2^27 results, or a faulty macro, which the testbench
+cannot have because it uses the kit's fault-free SRAM model and may not reach
+inside the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Mutant
+     - Effect
+     - Why it is not seen at the ports, or which test catches it
+   * - ``rtl/mrc_input_stage.sv:65``, ``header_q`` never reset (default draw)
+     - After a core reset the header register keeps the last window instead
+       of 0.
+     - ``header_q`` feeds only the key builder, whose bytes reach the bank
+       address flops at edges 1 and 2 of a key. The acceptance that starts a
+       key reloads ``header_q`` first, so no key ever reads the stale window.
+   * - ``rtl/mrc_reg_core.sv:94``, ``!access_write`` stuck at 1 (default draw)
+     - ``xfer_rdata`` also takes the addressed register's value on writes.
+     - The register side loads ``reg_rdata`` only when its held direction is a
+       read, and that is the transfer the core carried out, because the hold
+       flops load only at launch and a launch waits until the core's
+       acknowledge is seen low. The minimum ``rst_reg_n`` length lets a
+       transfer in flight finish first, so ``reg_rdata`` keeps the last read
+       data in both designs.
+   * - ``rtl/mrc_resolution.sv:105``, ``match_valid`` inverted as the load
+       condition of ``meta_q`` (default draw)
+     - ``meta_q`` loads at every edge without ``match_valid`` instead of at
+       edge 6 of a key.
+     - The metadata copy behind it loads at edge 4 of a key and changes next
+       at edge 4 of the following key, which is edge 6 of this one at the
+       earliest, because keys are at least two edges apart. The mutant takes
+       it at edge 5 and holds it at edge 6, so ``res_meta`` gets the same value
+       at edge 7.
+   * - ``rtl/mrc_bist_ctrl.sv:302``, ``wen_d`` inverted (default draw)
+     - ``A_BIST_WEN`` is low on BIST writes and high on BIST reads, so the
+       writes do nothing and every read becomes a write-through of the
+       expected pattern.
+     - The kit's model returns the written word on a write-through (``A_WEN``
+       and ``A_REN`` high), so every compare passes, the run still takes
+       11,268 edges and the arrays end with the same contents. The testbench
+       checks ``mbist_fail`` at every edge and ``mbist_done`` at its exact
+       edge, but its macros have no fault to find. With a model whose storage
+       cell (word 37, bit 5) is stuck at 0, ``test=bist_full`` fails on the
+       design and passes on the mutant.
+   * - ``rtl/mrc_bist_ctrl.sv:134``, ``element_q[1]`` stuck at 0 in
+       ``element_q == 3'd3`` (earlier draw)
+     - March element 3 runs upward instead of downward.
+     - Each word still sees the same reads and writes with the same data, and
+       the run has the same length. The address order matters only for
+       coupling faults, which a fault-free macro model does not have.
+   * - ``rtl/mrc_bist_ctrl.sv:384``, ``clear_q`` inverted as the condition of
+       ``fail_q <= 1'b0`` (``--seed 3``)
+     - ``fail_q`` is 0 except in the cycle after a start, where it takes the
+       banks' fail bits.
+     - With fault-free macros every bank fail bit stays 0, so ``mbist_fail``
+       and ``BIST_STATUS.FAIL`` read 0 in both designs. Like ``wen_d`` it needs
+       a faulty macro.
+   * - ``rtl/mrc_reg_core.sv:83``, ``start`` stuck at 1 as the load condition
+       of ``access_addr`` (``--seed 3``)
+     - ``access_addr`` follows the address hold flop at every edge.
+     - The hold flop loads only at launch and the next launch waits for this
+       transfer's acknowledge, so at every edge that reads ``access_addr`` it
+       equals the value captured at ``start``.
+   * - ``rtl/mrc_reg_core.sv:83``, ``start`` inverted as the load condition of
+       ``access_wdata`` (``--seed 3``)
+     - ``access_wdata`` loads at every edge except the start edge.
+     - It takes the held write data at the edge after ``start``, still before
+       the access edge, and the hold flop does not change until the
+       acknowledge, so the write uses the same data.
+   * - ``rtl/mrc_config.sv:363``, ``access_addr[1]`` inverted at the counter
+       select of bit 27 (``--seed 2``)
+     - Reads of ``PORT_COUNT0`` to ``3`` take bit 27 from another counter.
+     - It shows only once a counter passes 2^27 results, about 2.1 s of
+       traffic at the peak rate, which no bench run can reach. The counters
+       have no write access to preset them.
+   * - ``rtl/mrc_counters.sv:21``, ``count_q[27]`` of port 5 stuck at 0 in the
+       increment (``--seed 3``)
+     - Bit 27 of ``PORT_COUNT5`` never sets.
+     - As above, it needs 2^27 counted results.
+   * - ``rtl/mrc_sram.sv:21``, ``A_BM[20]`` of bank 1 stuck at 0
+       (``--seed 2``)
+     - Rule 20 is never written in chunks 2 and 3, and keeps what bank 1
+       held before.
+     - Caught by ``test=workload``. Every rule is rewritten to compare all
+       sixteen chunks and is then met by a key that matches it and by sixteen
+       keys that each miss it in one chunk alone.
+   * - ``rtl/mrc_match_combine.sv:54``, bit 114 of
+       ``write_mask[mask_rule] = mask_active`` inverted (``--seed 3``)
+     - Rule 114 is masked while the engine is idle after writing it.
+     - Caught by ``test=workload``. The same sweep sends each rule's keys
+       right after its own write and again while the next rule is written.
+   * - ``rtl/mrc_update_engine.sv:67``, ``bist_mode`` stuck at 0 in
+       ``mbist_en | bist_mode`` (``--seed 2``)
+     - A commit in the exit edges of BIST, with ``mbist_en`` already low, is
+       taken instead of refused.
+     - Caught by ``test=bist_entry``. A commit is placed so that its access
+       edge is the edge that first samples ``mbist_en`` low, and ``STATUS``
+       must then show ``COMMIT_BIST`` and the old ``UPDATE_RULE``.
+   * - ``rtl/mrc_input_stage.sv:49``, ``~bist_mode`` stuck at 1 in
+       ``ready_q`` (``--seed 3``)
+     - ``hdr_ready`` rises the edge after ``mbist_en`` is sampled low, about
+       four edges before exit completes.
+     - Caught by ``test=bist_entry``. ``STATUS`` is read two edges into the
+       exit, and while it shows ``BIST_MODE`` set, ``hdr_ready`` must have
+       stayed low. The RTL assertion on the macro ports also fires, but the
+       mutant runs leave assertions out.
+   * - ``rtl/mrc_config.sv:187``, ``mask_block`` stuck at 1 in the write of
+       ``PORT_MASK99`` (``--seed 3``)
+     - Any write whose address ends in 0x63 writes ``PORT_MASK99``.
+     - Caught by ``test=config``. It writes every unmapped address up to
+       0x1FF and every mapped one with bit 9, 10 or 11 added, then reads back
+       the whole map.
