@@ -16,7 +16,8 @@ The layout figures come from run r05 (RTL at commit 643cebc, flow at commit
 410bc1f) and its full sign-off run, unless the row names run r07, the timing
 ECO on r05's routed database (ECO script at commit a195d19), which is the
 layout that the sign-off configuration now points at. The bench figures come
-from r05's sign-off run.
+from r05's sign-off run unless the row names a commit. The clock rows are on
+sign-off's parasitics, read with `make check-clock` at commit 7843d99.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,17 +29,17 @@ from r05's sign-off run.
 | Setup, all modes, slow | met | -0.308 ns in func and mbist, 7 endpoints (open) | r07 sign-off (r05: -0.705 ns, 19 endpoints) |
 | Hold, all modes and corners | met | met | r07 sign-off (r05: met, worst +0.009 ns at fast) |
 | Slew, capacitance, fan-out | within limits | 19 macro pins up to 0.631 ns against 0.595 (open); capacitance and fan-out met | r07 sign-off (r05: 195 macro pins up to 0.678 ns against 0.595) |
-| Clock insertion / skew, slow | 3.0 ns / 0.6 ns | 1.607 / 0.495 ns; typ 1.028 / 0.321; fast 0.698 / 0.216 | r07, `make check-clock` (r05: 1.607 / 0.496 ns) |
-| Macro clock pins early | 0.2 to 0.4 ns at slow, not late at fast | 0.274 to 0.378 ns at slow, 0.120 to 0.165 ns at fast | r07 (r05: 0.273 to 0.378 ns slow, 0.119 to 0.165 fast) |
+| Clock insertion / skew, slow | 3.0 ns / 0.6 ns | 2.174 / 0.690 ns on sign-off's parasitics (skew open) | r07, `make check-clock` (the check's former nominal extraction read 1.607 / 0.495 ns) |
+| Macro clock pins early | 0.2 to 0.4 ns at slow, not late at fast | 0.414 to 0.497 ns at slow on sign-off's parasitics (open) | r07, `make check-clock` |
 | Clock trunk width | twice the minimum over the whole length | 343 of 801 nets have Metal2 pin-access pieces at minimum width (open) | r07, `make check-trunk` |
 | DRC (kit deck), LVS, antennas | clean | r05: 0 DRC markers, LVS pass, 0 antenna violations | r05 and r07 sign-off; r07: 0 DRC markers, LVS pass, 0 antenna violations |
 | Power, peak workload | | 188.8 mW | r05 sign-off |
 | Static IR drop | 1.6% at the workload's power | 0.58% VDD, 0.60% VSS | r05 sign-off |
-| Current density | 70% of 60% of the DC limit at 1.25 times the current | worst 0.673 of the allowed density (Metal1 rail) | r05, `make check-current` |
+| Current density | 70% of 60% of the DC limit at 1.25 times the current | worst 0.674 of the allowed density (Metal1 rail), no piece above 0.9 | r07, `make check-current` |
 | Scan shift, eight chains, final netlist | every chain | 8 of 8 | r05, `make sim-scan` |
 | Memory BIST, final netlist | passes; fails on a faulty macro | pass in 11,268 edges; the faulty model fails | r05, `make sim-mbist` |
 | Outputs known after reset (Icarus) | no X or Z | 13 of 13 | `make sim-four-state` |
-| Coverage, mutants | 90% lines and branches | pass | r05 sign-off |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 98.3% lines, 97.8% branches; 28 of 30 and 18 of 20 | bench of commit f448b26 |
 
 Scan shift and BIST also pass on r07's netlist. The hold at the macro pins
 (`make macro-hold`, design review R11) is in the r05 record: worst `A_ADDR`
@@ -46,44 +47,58 @@ Scan shift and BIST also pass on r07's netlist. The hold at the macro pins
 
 ## What is closed and what is open
 
-The design is not signed off. Sign-off on r07 gives SIGNOFF OPEN at best:
-every check but slack and electrical passes, and those two are listed in
-`signoff/pending` with their figures.
+The design is not signed off. The last full sign-off ran on r07 and gave
+SIGNOFF OPEN: every check but slack and electrical passed, and those two
+are listed in `signoff/pending` with their figures. Run r09 rebuilds the
+layout with the register-read change and the correlated estimates (commits
+0ac22dc to f448b26); its record in `runs/` says how far it got.
 
 Closed: the specification, interface and review table; the full RTL; the
 testbench with its reference model (twelve runs, all passing); coverage and
-mutants; constraints for `func`, `shift` and `mbist`; the flow to GDS with a
-database and make target per stage; the timing ECO stage; the clock tree
-within its insertion, skew and macro-offset targets at every corner; DRC with
-the kit's deck on r05 (no marker), LVS, antennas, routing, IR drop and current
-density, DRC with the kit's deck also on r07; scan shift, memory BIST and four-state simulations; the CI.
+mutants, with every surviving mutant argued in the design review; constraints
+for `func`, `shift` and `mbist`; the flow to GDS with a database and make
+target per stage; the flow's estimates and extraction correlated with
+sign-off (on r07, the flow's extraction gives sign-off's worst 20 setup and
+hold endpoints in every mode and corner to 0.1 ps); the timing ECO stage;
+DRC with the kit's deck on r05 and r07 (no marker), LVS, antennas, routing,
+IR drop; current density, with the per-cut reading of the via limits
+settled from the kit's process specification (section 2.15, Maximum Current
+Densities, which gives every via in mA per via); the hand-off views with
+per-corner Liberty and SPEF and SDC that reads without the sign-off
+command, each read back; scan shift, memory BIST and four-state
+simulations; the CI.
 
 Open, by class:
 
 - Timing: setup -0.308 ns at slow on seven register-read endpoints into
-  `u_reg_core/xfer_rdata` (r07). A second ECO with more margin (r08) met
-  its targets on the estimates but stopped after routing with one antenna
-  net left, so it has no database yet.
+  `u_reg_core/xfer_rdata` (r07). The RTL now reads the registers in the
+  pre-select cycle (design review F2); r09 is its first layout.
 - Electrical: slew on 19 macro input pins, up to 0.631 ns against the
-  macro's 0.595 ns (r07).
-- Clock: the double-width rule does not cover the Metal2 pieces where the
-  router reaches a clock buffer's pin (343 of 801 nets above the leaves, own
-  check). The router draws pin access at the minimum width.
-- Current density reads the kit's cut figures per cut. Read per square
-  micron of cut area, as the LEF syntax suggests, Via1 to Via4 and TopVia1
-  would be over the limit (see the specification, section Current density).
-- The hand-off SDC sources the sign-off command's own SDC helpers
-  (`at_mean_arrival`), so it reads only where that command is installed.
-  The views carry one nominal SPEF, since the kit's extraction rules hold one
-  model. `make views` wrote all eight views from r07's database (LEF,
-  Liberty at slow, typ and fast each in its own session, netlist, SPEF, SDC,
-  GDS); it reruns the ECO when the ECO's inputs have changed since.
+  macro's 0.595 ns (r07). The flow's repair now sees sign-off's capacitance
+  and aims 10% under each limit (F3).
+- Clock: on sign-off's parasitics r07's slow skew is 0.690 ns (target 0.6)
+  and its macro pins 0.414 to 0.497 ns early (0.2 to 0.4). The check's own
+  nominal extraction had hidden this (F10). The double-width rule does not
+  cover the Metal2 piece where the router reaches a clock buffer's pin (343
+  of 801 nets above the leaves, own check, F4); no attempt at it has been
+  run yet.
+- Weaknesses: the bench cannot see a BIST controller that stops writing,
+  because the kit's macro model answers a write-through read with the
+  expected pattern; in RTL simulation from a random start with the reset
+  already low at time zero, flops behind a closed clock gate keep their
+  start value (seen with some Verilator seeds, not in sign-off's runs); the
+  current-density figures rest on typical-corner power and on the SRAM
+  abstract's supply pins, so they are estimates; the VSS supply pins lie
+  inside the VDD ring on TopMetal2 and TopMetal1 and are reached from
+  TopMetal1 through TopVia2 (see the grid note).
 
 ## RTL freeze
 
-The RTL is frozen at commit 643cebc, the last commit that changed `rtl/`;
-the layouts from r03 on are built from it. From here on an RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+The RTL was frozen at commit 643cebc. Commit 0ac22dc changed
+`mrc_config.sv` after the freeze, with r07's sign-off report as its written
+reason (register read, design review F2), after a review of the change
+against the specification. Any further RTL change needs such a reason in
+its commit.
 
 ## Building
 
@@ -98,7 +113,9 @@ command installed on the machine; only its SIGNOFF PASS counts as signed off.
     make check-clock check-trunk # the project's clock checks on the signed layout
     make check-current           # supply current density from sign-off's IR currents
     make macro-hold              # hold at the macro pins, slow and fast
-    make views                   # GDS, LEF, Liberty a corner, netlist, SPEF and SDC in build/views
+    make route-report            # the flow's worst setup and hold endpoints per mode and corner
+    make views                   # GDS, LEF, Liberty, SPEF and SDC per corner, netlists, each read back
+    make views-bad               # each view check on its bad input
     make signoff                 # gds, parasitics, eco, signoff run, every own check and its bad case, views
     signoff run signoff/yasso_mrc.toml --only design,bench
 
@@ -111,7 +128,7 @@ routing (twice) and the DRC deck.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench and reference model |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes, grid and clock note |
 | `constraints/` | SDC by mode, and the flow's SDC |
 | `flow/` | ORFS settings, hook scripts and the ECO stage |
 | `scripts/` | the project's own checks and simulations |
