@@ -7,6 +7,10 @@ export FLOW_HOME
 
 WORK := build/flow
 RESULTS := $(WORK)/results/ihp-sg13g2/yasso_mrc/base
+# The signed-off database. The flow's own layout meets timing since r09, so
+# the ECO stage (make eco) is kept for misses left after routing and is not
+# part of the sign-off chain.
+SIGNED_RESULTS ?= $(RESULTS)
 STAMPS := $(WORK)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES)
@@ -118,7 +122,7 @@ check-floorplan-bad:
 # Clock insertion, skew and macro offset, one session a corner, and the same
 # check on a copy with one macro pair clocked late, which must fail on
 # macro_offset at the slow corner
-CLOCK_ODB ?= $(ECO_RESULTS)/6_final.odb
+CLOCK_ODB ?= $(SIGNED_RESULTS)/6_final.odb
 CLOCK_CORNERS := slow typ fast
 CLOCK_SPEF_DIR ?= build/signoff/yasso_mrc/parasitics
 check-clock:
@@ -137,7 +141,7 @@ check-clock-bad:
 
 # Clock trunk width on the routed database, and the same check on a copy with
 # one trunk net rerouted at minimum width, which must fail on that net
-ROUTED_ODB ?= $(ECO_RESULTS)/6_final.odb
+ROUTED_ODB ?= $(SIGNED_RESULTS)/6_final.odb
 check-trunk:
 	TRUNK_ODB=$(ROUTED_ODB) openroad -exit -no_init scripts/check_trunk.tcl
 
@@ -189,7 +193,7 @@ clean-flow:
 # Each check also runs once on a bad input, which must fail: chain 3 cut at
 # its first link, an SRAM model with one stuck bit, and an RTL copy whose BIST
 # controller leaves done_q out of its reset.
-SIM_NETLIST ?= $(ECO_RESULTS)/6_final.v
+SIM_NETLIST ?= $(SIGNED_RESULTS)/6_final.v
 SIM_WORK := build/own_sim
 .PHONY: sim-scan sim-scan-bad sim-mbist sim-mbist-bad sim-four-state sim-four-state-bad
 sim-scan:
@@ -224,7 +228,7 @@ sim-four-state-bad:
 
 # Hold at the macro input pins (design review R10 and R11), slow and fast in
 # func and mbist, on the signed-off database with sign-off's parasitics
-HOLD_ODB ?= $(ECO_RESULTS)/6_final.odb
+HOLD_ODB ?= $(SIGNED_RESULTS)/6_final.odb
 HOLD_SPEF_DIR ?= build/signoff/yasso_mrc/parasitics
 .PHONY: macro-hold
 macro-hold:
@@ -298,18 +302,18 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 
 # Per-corner parasitics of the final database, extracted as sign-off does
 SPEF_CORNERS := slow typ fast
-$(ECO_RESULTS)/6_final_slow.spef $(ECO_RESULTS)/6_final_typ.spef $(ECO_RESULTS)/6_final_fast.spef &: \
-		$(ECO_RESULTS)/6_final.odb flow/corner_spefs.tcl flow/extract.tcl flow/set_rc.tcl
-	SPEF_ODB=$< SPEF_PREFIX=$(ECO_RESULTS)/6_final_rcx CORNERS="$(SPEF_CORNERS)" \
+$(SIGNED_RESULTS)/6_final_slow.spef $(SIGNED_RESULTS)/6_final_typ.spef $(SIGNED_RESULTS)/6_final_fast.spef &: \
+		$(SIGNED_RESULTS)/6_final.odb flow/corner_spefs.tcl flow/extract.tcl flow/set_rc.tcl
+	SPEF_ODB=$< SPEF_PREFIX=$(SIGNED_RESULTS)/6_final_rcx CORNERS="$(SPEF_CORNERS)" \
 		RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/corner_spefs.tcl
-	for corner in $(SPEF_CORNERS); do mv $(ECO_RESULTS)/6_final_rcx_$$corner.spef $(ECO_RESULTS)/6_final_$$corner.spef; done
+	for corner in $(SPEF_CORNERS); do mv $(SIGNED_RESULTS)/6_final_rcx_$$corner.spef $(SIGNED_RESULTS)/6_final_$$corner.spef; done
 
 # The flow's own timing on the final database, one session a mode and
 # corner, for the correlation with sign-off. REPORT_SPEF_DIR can point at
 # sign-off's parasitics instead of the flow's.
-REPORT_ODB ?= $(ECO_RESULTS)/6_final.odb
-REPORT_SPEF_DIR ?= $(ECO_RESULTS)
+REPORT_ODB ?= $(SIGNED_RESULTS)/6_final.odb
+REPORT_SPEF_DIR ?= $(SIGNED_RESULTS)
 REPORT_OUT ?= build/own/timing
 REPORT_LIBERTY_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM)_slow_1p08V_125C.lib
@@ -337,12 +341,12 @@ route-report:
 # its target and stops on a missing or empty output, and every view is read
 # back by a check whose log under $(VIEWS)/checks is part of make views.
 VIEWS ?= build/views
-VIEW_ODB ?= $(ECO_RESULTS)/6_final.odb
-VIEW_GDS ?= $(ECO_RESULTS)/6_final.gds
-VIEW_NETLIST ?= $(ECO_RESULTS)/6_final.v
-VIEW_SPEF_slow ?= $(ECO_RESULTS)/6_final_slow.spef
-VIEW_SPEF_typ ?= $(ECO_RESULTS)/6_final_typ.spef
-VIEW_SPEF_fast ?= $(ECO_RESULTS)/6_final_fast.spef
+VIEW_ODB ?= $(SIGNED_RESULTS)/6_final.odb
+VIEW_GDS ?= $(SIGNED_RESULTS)/6_final.gds
+VIEW_NETLIST ?= $(SIGNED_RESULTS)/6_final.v
+VIEW_SPEF_slow ?= $(SIGNED_RESULTS)/6_final_slow.spef
+VIEW_SPEF_typ ?= $(SIGNED_RESULTS)/6_final_typ.spef
+VIEW_SPEF_fast ?= $(SIGNED_RESULTS)/6_final_fast.spef
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift mbist
 VIEW_FILES := $(addprefix $(VIEWS)/yasso_mrc,.gds .lef .v _pg.v _timing.v $(VIEW_CORNERS:%=_%.spef) \
@@ -516,7 +520,7 @@ views-margins: $(VIEW_FILES)
 # On a clean checkout make gds builds every stage, otherwise the stamps rerun
 # what changed. A stage that fails there is tried again by the views.
 SIGNOFF_CONFIG := signoff/yasso_mrc.toml
-SIGNOFF_STEPS := gds signoff-base eco signoff-run macro-hold \
+SIGNOFF_STEPS := gds signoff-run macro-hold \
 	check-floorplan check-floorplan-bad check-clock check-clock-bad check-trunk check-trunk-bad \
 	sim-scan sim-scan-bad sim-mbist sim-mbist-bad sim-four-state sim-four-state-bad \
 	check-current check-current-bad views

@@ -98,3 +98,13 @@ the run did not reach that stage. Each run has a record beside this file.
      - 
      - 
      - 
+   * - r09 correlated estimates, register read in partial words
+     - 0ac22dc / c35467d
+     - GDS, sign-off of timing, electrical, clocks, routing, antenna
+     - +0.139 sign-off (func, slow)
+     - 0
+     - +0.016 sign-off (fast)
+     - 0
+     - 0 (router); deck not run
+     - 766,152
+     - 38,290 without fill

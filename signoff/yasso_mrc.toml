@@ -1,10 +1,10 @@
 include = "signoff/yasso_mrc.limits.toml"
 design = "design.json"
 
-# The signed-off layout is the timing ECO's. Sign-off of the flow's own
-# layout, which gives the ECO its parasitics, sets layout to the base results.
+# The signed-off layout is the flow's own. The ECO's is signed with
+# -D layout=build/flow_eco/results/ihp-sg13g2/yasso_mrc/eco.
 [vars]
-layout = "build/flow_eco/results/ihp-sg13g2/yasso_mrc/eco"
+layout = "build/flow/results/ihp-sg13g2/yasso_mrc/base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/yasso_mrc/base/1_2_yosys.v"

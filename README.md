@@ -8,50 +8,50 @@ gives the replicator the match vector of up to 128 ternary rules, the first
 match, the match count and the union of the matched rules' tool-port masks.
 It is one flat block, `yasso_mrc`, on IHP SG13G2.
 
-![Routed layout, run r05](runs/r05_routed.png)
+![Routed layout, run r09](runs/r09_routed.png)
 
 ## Targets and results
 
-The layout figures come from run r05 (RTL at commit 643cebc, flow at commit
-410bc1f) and its full sign-off run, unless the row names run r07, the timing
-ECO on r05's routed database (ECO script at commit a195d19), which is the
-layout that the sign-off configuration now points at. The bench figures come
-from r05's sign-off run unless the row names a commit. The clock rows are on
-sign-off's parasitics, read with `make check-clock` at commit 7843d99.
+The layout figures come from run r09 (RTL at commit 0ac22dc, flow at commit
+c35467d, no ECO), which the sign-off configuration points at, and from its
+sign-off run of the timing, electrical, clock, routing and antenna checks.
+Rows that r09 has not measured name the earlier run: r05 (RTL 643cebc, flow
+410bc1f, full sign-off) or r07 (the ECO of r05, full sign-off). The bench
+figures come from r05's sign-off run unless the row names a commit. The
+clock rows are on sign-off's parasitics, read with `make check-clock`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Key rate | 62.5 Mkeys/s | 62.5 Mkeys/s | r05 sign-off, test=workload |
-| Latency | at most 10 cycles | 8 cycles | r05 sign-off |
+| Key rate | 62.5 Mkeys/s | 62.5 Mkeys/s | r05 sign-off, test=workload; bench of commit f448b26 |
+| Latency | at most 10 cycles | 8 cycles | bench of commit f448b26 |
 | Rule write, idle | at most 600 cycles | 534 cycles | r05 sign-off |
-| Outline | 1.5:1, 53% utilization | die 2919.36 x 1946.70 um (5.683 mm2), core 2858.88 x 1886.22 um (5.392 mm2), 53.0% at floorplan, 57.8% after routing | r05 |
-| Instances as placed | about 32,000 | 35,341 without fill (size limit 48,000) | r05 |
-| Setup, all modes, slow | met | -0.308 ns in func and mbist, 7 endpoints (open) | r07 sign-off (r05: -0.705 ns, 19 endpoints) |
-| Hold, all modes and corners | met | met | r07 sign-off (r05: met, worst +0.009 ns at fast) |
-| Slew, capacitance, fan-out | within limits | 19 macro pins up to 0.631 ns against 0.595 (open); capacitance and fan-out met | r07 sign-off (r05: 195 macro pins up to 0.678 ns against 0.595) |
-| Clock insertion / skew, slow | 3.0 ns / 0.6 ns | 2.174 / 0.690 ns on sign-off's parasitics (skew open) | r07, `make check-clock` (the check's former nominal extraction read 1.607 / 0.495 ns) |
-| Macro clock pins early | 0.2 to 0.4 ns at slow, not late at fast | 0.414 to 0.497 ns at slow on sign-off's parasitics (open) | r07, `make check-clock` |
-| Clock trunk width | twice the minimum over the whole length | 343 of 801 nets have Metal2 pin-access pieces at minimum width (open) | r07, `make check-trunk` |
-| DRC (kit deck), LVS, antennas | clean | r05: 0 DRC markers, LVS pass, 0 antenna violations | r05 and r07 sign-off; r07: 0 DRC markers, LVS pass, 0 antenna violations |
-| Power, peak workload | | 188.8 mW | r05 sign-off |
+| Outline | 1.5:1, 53% utilization | die 2919.36 x 1946.70 um (5.683 mm2), core 2858.88 x 1886.22 um (5.392 mm2), 53.0% at floorplan, 58.7% after routing | r09 |
+| Instances as placed | about 32,000 | 38,290 without fill (size limit 48,000) | r09 |
+| Setup, all modes and corners | met | +0.139 ns at slow (func and mbist), +2.320 ns in shift | r09 sign-off (r07: -0.308 ns) |
+| Hold, all modes and corners | met | +0.016 ns at fast (func and mbist) | r09 sign-off |
+| Slew, capacitance, fan-out | within limits | met; worst macro pin 0.537 ns against 0.595 | r09 sign-off (r07: 19 macro pins up to 0.631 ns) |
+| Clock insertion / skew, slow | 3.0 ns / 0.6 ns | 2.275 / 0.674 ns (skew open); typ 0.475 ns skew, fast 0.349 ns | r09, `make check-clock` |
+| Macro clock pins early | 0.2 to 0.4 ns at slow, not late at fast | 0.411 to 0.500 ns at slow (open), 0.191 to 0.257 ns at fast | r09, `make check-clock` |
+| Macro input hold (design review R11) | at or above zero | `A_ADDR` +0.061 ns slow, +0.016 ns fast; every group met | r09, `make macro-hold` |
+| Clock trunk width | twice the minimum over the whole length | 294 of 795 nets have one Metal2 pin-access piece at minimum width (open) | r09, `make check-trunk` |
+| DRC (kit deck), LVS, antennas | clean | 0 DRC markers and LVS pass on r05 and r07; 0 antenna nets and 0 router violations on r09 | r05, r07 and r09 sign-off |
+| Power, peak workload | | 189.3 mW | r07 sign-off |
 | Static IR drop | 1.6% at the workload's power | 0.58% VDD, 0.60% VSS | r05 sign-off |
 | Current density | 70% of 60% of the DC limit at 1.25 times the current | worst 0.674 of the allowed density (Metal1 rail), no piece above 0.9 | r07, `make check-current` |
-| Scan shift, eight chains, final netlist | every chain | 8 of 8 | r05, `make sim-scan` |
-| Memory BIST, final netlist | passes; fails on a faulty macro | pass in 11,268 edges; the faulty model fails | r05, `make sim-mbist` |
-| Outputs known after reset (Icarus) | no X or Z | 13 of 13 | `make sim-four-state` |
+| Scan shift, eight chains, final netlist | every chain | 8 of 8 | r09, `make sim-scan` |
+| Memory BIST, final netlist | passes; fails on a faulty macro | pass in 11,268 edges | r09, `make sim-mbist` (faulty model: r05) |
+| Outputs known after reset (Icarus) | no X or Z | 13 of 13 | `make sim-four-state` (r05) |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 98.3% lines, 97.8% branches; 28 of 30 and 18 of 20 | bench of commit f448b26 |
-
-Scan shift and BIST also pass on r07's netlist. The hold at the macro pins
-(`make macro-hold`, design review R11) is in the r05 record: worst `A_ADDR`
-+0.051 ns at slow and +0.009 ns at fast.
 
 ## What is closed and what is open
 
-The design is not signed off. The last full sign-off ran on r07 and gave
-SIGNOFF OPEN: every check but slack and electrical passed, and those two
-are listed in `signoff/pending` with their figures. Run r09 rebuilds the
-layout with the register-read change and the correlated estimates (commits
-0ac22dc to f448b26); its record in `runs/` says how far it got.
+The design is not signed off. Run r09 (the flow's own layout, no ECO)
+passes sign-off's timing, electrical, clock, routing and antenna checks in
+every mode and corner; DRC, LVS, IR, power and the netlist checks were not
+run on it, and the last full sign-off run is r07's. The project's own clock
+check fails on r09 at the slow corner (skew and macro offset), and the
+trunk width stays open. Run r10 rebuilds from the tree with the macro
+offset aimed lower; its record says how far it got.
 
 Closed: the specification, interface and review table; the full RTL; the
 testbench with its reference model (twelve runs, all passing); coverage and
@@ -70,18 +70,19 @@ simulations; the CI.
 
 Open, by class:
 
-- Timing: setup -0.308 ns at slow on seven register-read endpoints into
-  `u_reg_core/xfer_rdata` (r07). The RTL now reads the registers in the
-  pre-select cycle (design review F2); r09 is its first layout.
-- Electrical: slew on 19 macro input pins, up to 0.631 ns against the
-  macro's 0.595 ns (r07). The flow's repair now sees sign-off's capacitance
-  and aims 10% under each limit (F3).
-- Clock: on sign-off's parasitics r07's slow skew is 0.690 ns (target 0.6)
-  and its macro pins 0.414 to 0.497 ns early (0.2 to 0.4). The check's own
-  nominal extraction had hidden this (F10). The double-width rule does not
-  cover the Metal2 piece where the router reaches a clock buffer's pin (343
-  of 801 nets above the leaves, own check, F4); no attempt at it has been
-  run yet.
+- Timing and electrical: closed on r09 by the register-read change (F2)
+  and the correlated estimates (F1, F3), to be confirmed by a full sign-off
+  run.
+- Clock: on sign-off's parasitics r09's slow skew is 0.674 ns (target 0.6)
+  and its macro pins 0.411 to 0.500 ns early (0.2 to 0.4); r07 read 0.690 ns
+  and 0.414 to 0.497 ns. The check's own nominal extraction had hidden this
+  (F10). The double-width rule does not cover the Metal2 piece where the
+  router reaches a clock buffer's pin (294 of 795 nets above the leaves on
+  r09, F4); no attempt at it has been run yet.
+- The ECO stage now reads the per-corner estimates, extracts as sign-off
+  does and places antenna diodes with margin (F1, F6), but it has not run
+  since those changes, and it is no longer in the sign-off chain because
+  r09 met timing without it.
 - Weaknesses: the bench cannot see a BIST controller that stops writing,
   because the kit's macro model answers a write-through read with the
   expected pattern; in RTL simulation from a random start with the reset
@@ -109,18 +110,20 @@ command installed on the machine; only its SIGNOFF PASS counts as signed off.
 
     bash .ci/run                 # the test command: bench, flow to global placement, checks
     make gds NUM_CORES=8         # every stage to GDS; make synth, floorplan, place, cts, grt, route, final
-    make eco NUM_CORES=8         # timing ECO on the routed database, from sign-off's parasitics
+    make eco NUM_CORES=8         # timing ECO on the routed database, for misses left after routing
     make check-clock check-trunk # the project's clock checks on the signed layout
     make check-current           # supply current density from sign-off's IR currents
     make macro-hold              # hold at the macro pins, slow and fast
     make route-report            # the flow's worst setup and hold endpoints per mode and corner
     make views                   # GDS, LEF, Liberty, SPEF and SDC per corner, netlists, each read back
     make views-bad               # each view check on its bad input
-    make signoff                 # gds, parasitics, eco, signoff run, every own check and its bad case, views
+    make signoff                 # gds, signoff run, every own check and its bad case, views
     signoff run signoff/yasso_mrc.toml --only design,bench
 
-`make signoff` takes about four hours on 8 threads, most of it in detailed
-routing (twice) and the DRC deck.
+`make signoff` has not been run end to end since the ECO left its chain. Its
+parts take about 1.5 hours to GDS on 8 threads (r09), most of it in detailed
+routing, and the full sign-off about 1.5 hours more, most of it in the DRC
+deck (r07).
 
 ## Layout of the repository
 
