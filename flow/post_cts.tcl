@@ -113,10 +113,10 @@ foreach entry $crowded {
 # macro pair) are brought to one arrival by delay cells at the group's root,
 # with the macro pairs a set offset ahead, which is what makes the macro read
 # path fit the cycle (Yasso-MRC specification, section Macro timing).
-# The offset is aimed above the middle of the 0.2 to 0.4 ns window because
-# the placement estimate reads the tree slower than the routed wires do. On
-# the first routed pass 0.3 ns here became 0.18 to 0.28 ns once extracted.
-set macro_offset 0.38
+# The estimates carry sign-off's capacitance scaling (flow/set_rc.tcl). On
+# r09 an aim of 0.38 ns here became 0.411 to 0.500 ns on sign-off's
+# parasitics, so the aim is 0.25 ns for 0.28 to 0.37 ns once routed.
+set macro_offset 0.25
 set tolerance 0.04
 
 
