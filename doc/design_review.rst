@@ -207,9 +207,10 @@ found.
      - ``flow/set_rc.tcl`` gives every estimate the per-corner scaling and
        the LEF's cuts, and ``flow/extract.tcl`` extracts a routed database as
        sign-off does, one SPEF a corner.
-     - ``make route-report`` beside sign-off's figures (run r07, see
-       runs/r09)
-     - see runs/r09
+     - ``make route-report`` on r07 with the flow's extraction gives
+       sign-off's worst 20 setup and hold endpoints in all nine modes and
+       corners to 0.1 ps (runs/r09)
+     - closed
    * - F2
      - The register read ran from ``access_addr`` through the whole
        configuration read mux into ``xfer_rdata`` in one cycle, across about
@@ -218,8 +219,8 @@ found.
      - Static registers are read into partial words in the pre-select cycle,
        and the last stage is an OR of registered words with the live status
        and counters. Port timing is unchanged.
-     - bench, all runs; sign-off slack on the next routed run
-     - planned
+     - bench, all runs; sign-off slack on r09, +0.139 ns at slow
+     - closed
    * - F3
      - 19 macro input pins were up to 0.631 ns against 0.595 ns on r07,
        driven by ``sg13g2_buf_1`` fan-out buffers (70 fF over 120 um of
@@ -229,8 +230,8 @@ found.
      - medium
      - The flow's electrical repair sees sign-off's capacitance (F1) and
        aims 10% under each limit before routing.
-     - sign-off ``electrical`` on the next routed run
-     - planned
+     - sign-off ``electrical`` on r09, worst macro pin 0.537 ns
+     - closed
    * - F4
      - 343 of 801 clock nets above the leaves have one Metal2 piece at the
        minimum width. On ``clk_core_zone_east`` it is a 1.9 um jog from the
@@ -275,8 +276,8 @@ found.
      - medium
      - ``make macro-hold`` is reported in every run record and every group
        must stay at or above zero.
-     - ``make macro-hold``
-     - see runs/
+     - ``make macro-hold``, r09: ``A_ADDR`` +0.061 ns slow, +0.016 ns fast
+     - passes
    * - F9
      - The current-density check reads each cut's LEF figure per cut, and a
        per-area reading would fail Via1 to Via4 and TopVia1.
@@ -296,7 +297,8 @@ found.
      - The check now times a routed database on sign-off's per-corner SPEF
        and fails without one. The tree is balanced on the scaled estimates
        of F1.
-     - ``make check-clock`` on the next routed run
+     - ``make check-clock``; r09 still reads 0.674 ns and 0.411 to
+       0.500 ns at slow, and the macro offset's aim is lowered for r10
      - open
 
 Mutant survivors
