@@ -108,3 +108,13 @@ the run did not reach that stage. Each run has a record beside this file.
      - 0 (router); deck not run
      - 766,152
      - 38,290 without fill
+   * - r10 macro offset aimed at 0.25 ns, from the tree
+     - 0ac22dc / e79e499
+     - global route; detailed route not finished
+     - +0.099 at GR (flow, slow)
+     - 0
+     - +0.080 at GR
+     - 0
+     -
+     -
+     - 38,157 at GR
