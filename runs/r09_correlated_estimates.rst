@@ -137,3 +137,23 @@ A_BIST_DIN   +0.198 ns    +0.103 ns
 flops), and ``make sim-mbist`` passes in 11,268 edges with ``mbist_fail``
 low. Not run on r09: current density (needs sign-off's IR run), the
 four-state simulation, the views, the DRC deck and LVS.
+
+Full sign-off, started
+----------------------
+
+``signoff run signoff/yasso_mrc.toml --record`` was started on r09 (7 cores)
+and had not finished when the session stopped, so it gave no verdict. Its
+log up to then, every check that ended::
+
+    N/A rebuilt; N/A frozen; PASS lock; PASS size; PASS design; PASS structure;
+    PASS equiv; PASS antenna; PASS placement; PASS crossings; PASS bench;
+    PASS grid; PASS coverage; PASS macros; PASS parasitics; PASS electrical;
+    PASS slack; PASS corners; PASS clocks; PASS constrained; PASS exceptions;
+    PASS sdc; PASS power; PASS gatesim; PASS routing; PASS rtl; PASS ir;
+    PASS mutants
+
+DRC, LVS and the checks that follow them did not finish. Static IR drop on
+r09 from that run: 7.19 mV on VDD (0.60%) and 7.03 mV on VSS (0.59%) at
+0.191 W (the solver's total, typical corner). ``make check-current`` on its
+currents passes with a worst ratio of 0.712 of the allowed density (Metal1
+rail, VDD), no piece above 0.9.

@@ -35,9 +35,9 @@ clock rows are on sign-off's parasitics, read with `make check-clock`.
 | Macro input hold (design review R11) | at or above zero | `A_ADDR` +0.061 ns slow, +0.016 ns fast; every group met | r09, `make macro-hold` |
 | Clock trunk width | twice the minimum over the whole length | 294 of 795 nets have one Metal2 pin-access piece at minimum width (open) | r09, `make check-trunk` |
 | DRC (kit deck), LVS, antennas | clean | 0 DRC markers and LVS pass on r05 and r07; 0 antenna nets and 0 router violations on r09 | r05, r07 and r09 sign-off |
-| Power, peak workload | | 189.3 mW | r07 sign-off |
-| Static IR drop | 1.6% at the workload's power | 0.58% VDD, 0.60% VSS | r05 sign-off |
-| Current density | 70% of 60% of the DC limit at 1.25 times the current | worst 0.674 of the allowed density (Metal1 rail), no piece above 0.9 | r07, `make check-current` |
+| Power, peak workload | | 191 mW (IR solver's total, typical) | r09 sign-off, power and ir checks |
+| Static IR drop | 1.6% at the workload's power | 0.60% VDD, 0.59% VSS | r09 sign-off |
+| Current density | 70% of 60% of the DC limit at 1.25 times the current | worst 0.712 of the allowed density (Metal1 rail), no piece above 0.9 | r09, `make check-current` |
 | Scan shift, eight chains, final netlist | every chain | 8 of 8 | r09, `make sim-scan` |
 | Memory BIST, final netlist | passes; fails on a faulty macro | pass in 11,268 edges | r09, `make sim-mbist` (faulty model: r05) |
 | Outputs known after reset (Icarus) | no X or Z | 13 of 13 | `make sim-four-state` (r05) |
@@ -47,8 +47,10 @@ clock rows are on sign-off's parasitics, read with `make check-clock`.
 
 The design is not signed off. Run r09 (the flow's own layout, no ECO)
 passes sign-off's timing, electrical, clock, routing and antenna checks in
-every mode and corner; DRC, LVS, IR, power and the netlist checks were not
-run on it, and the last full sign-off run is r07's. The project's own clock
+every mode and corner. A full sign-off run on r09 had passed 26 checks
+(among them slack, electrical, clocks, power, ir, equiv, gatesim, mutants
+and coverage) when the session stopped, before DRC and LVS finished, so
+r09 has no verdict; the last completed full run is r07's. The project's own clock
 check fails on r09 at the slow corner (skew and macro offset), and the
 trunk width stays open. Run r10 rebuilds from the tree with the macro
 offset aimed lower; its record says how far it got.
