@@ -523,7 +523,7 @@ SIGNOFF_CONFIG := signoff/yasso_mrc.toml
 SIGNOFF_STEPS := gds signoff-run macro-hold \
 	check-floorplan check-floorplan-bad check-clock check-clock-bad check-trunk check-trunk-bad \
 	sim-scan sim-scan-bad sim-mbist sim-mbist-bad sim-four-state sim-four-state-bad \
-	check-current check-current-bad views
+	check-current check-current-bad views views-bad
 signoff: SHELL := /bin/bash
 signoff:
 	@summary=(); failed=0; \
@@ -546,8 +546,11 @@ signoff-base:
 	ls build/signoff/base/parasitics/slow_*.spef build/signoff/base/parasitics/fast_*.spef
 
 # The command exits 0 on SIGNOFF OPEN too, so only a SIGNOFF PASS verdict
-# passes here
+# passes here. SIGNOFF_FLAGS can add --release (the release bars) and
+# --record (the run's figures into runs/signoff.csv).
+SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF_FLAGS ?=
 signoff-run: SHELL := /bin/bash
 signoff-run: .SHELLFLAGS := -o pipefail -c
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) 2>&1 | awk '{ print; fflush(); last = $$0 } END { exit last != "SIGNOFF PASS" }'
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | awk '{ print; fflush(); last = $$0 } END { exit last != "SIGNOFF PASS" }'
