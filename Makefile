@@ -43,6 +43,7 @@ PLACE_INPUTS := flow/pre_place.tcl flow/capture.tcl flow/input_registers.tcl flo
 	flow/resize_start.tcl flow/resize_end.tcl flow/place_check.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/post_cts.tcl $(or $(SDC_FILE),constraints/yasso_mrc.sdc)
 GRT_INPUTS := flow/fastroute.tcl flow/route_rules.tcl
+ROUTE_INPUTS := flow/detail_route_end.tcl flow/trunk_width.tcl
 
 define content_stamp
 $(STAMPS)/$(1).sum: FORCE
@@ -55,7 +56,7 @@ $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),Placement))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS),Clock tree))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),Global route))
 $(eval $(call content_stamp,grt,$(GRT_INPUTS),Detailed route))
-$(eval $(call content_stamp,route,,Finishing))
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS),Finishing))
 $(eval $(call content_stamp,final,flow/final_names.tcl,End))
 
 # Stages
