@@ -43,7 +43,7 @@ PLACE_INPUTS := flow/pre_place.tcl flow/capture.tcl flow/input_registers.tcl flo
 	flow/resize_start.tcl flow/resize_end.tcl flow/place_check.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/post_cts.tcl $(or $(SDC_FILE),constraints/yasso_mrc.sdc)
 GRT_INPUTS := flow/fastroute.tcl flow/route_rules.tcl
-ROUTE_INPUTS := flow/detail_route_end.tcl flow/trunk_width.tcl
+TRUNK_INPUTS := flow/trunk_width.tcl
 
 define content_stamp
 $(STAMPS)/$(1).sum: FORCE
@@ -56,7 +56,8 @@ $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),Placement))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS),Clock tree))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),Global route))
 $(eval $(call content_stamp,grt,$(GRT_INPUTS),Detailed route))
-$(eval $(call content_stamp,route,$(ROUTE_INPUTS),Finishing))
+$(eval $(call content_stamp,route,,Finishing))
+$(eval $(call content_stamp,trunk,$(TRUNK_INPUTS),Finishing))
 $(eval $(call content_stamp,final,flow/final_names.tcl,End))
 
 # Stages
@@ -84,10 +85,22 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
-# Detailed route and filler cells
+# Detailed route, the clock trunk width and filler cells
+# The router tapers the clock rule to the default width at every pin that it
+# reaches, and flow/trunk_width.tcl widens those pieces where the spacing
+# allows. The router's database is kept as 5_2_route_drt.odb, so that a change
+# to the widening starts from it. The trunk stamp comes after the router's
+# database, so make reads it once the route has finished.
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sum $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route.sum $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_drt.odb $(STAMPS)/trunk.sum
+	TRUNK_IN=$< TRUNK_OUT=$(RESULTS)/5_2_route.odb \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/trunk_width.tcl > $(WORK)/logs/trunk_width.log
+	grep "^trunk_width" $(WORK)/logs/trunk_width.log
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist and parasitics, then the GDS
 final: $(RESULTS)/6_final.odb

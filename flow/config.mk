@@ -105,10 +105,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# The router tapers the clock rule to the default width at each pin it
-# reaches; the pieces it tapered take the rule's width afterwards, checked
-# by the router's own checker (flow/trunk_width.tcl).
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_end.tcl
 
 # Finishing
 # Decap cells break M1.b next to routed wires, so the rows are filled with
