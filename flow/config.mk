@@ -51,6 +51,10 @@ export REMOVE_ABC_BUFFERS = 1
 export FLOOR_UTILIZATION = 0.53
 export FLOOR_ASPECT_RATIO = 1.5
 export FLOOR_MARGIN = 30
+# The outline frozen at RTL freeze (die 2919.36 x 1946.70 um, the
+# specification's goal). The register read in partial words added cell
+# area, and sized from it the die had grown to 2921.76 um.
+export FLOOR_CORE_SIZE = 2858.88 1886.22
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

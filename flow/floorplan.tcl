@@ -33,13 +33,19 @@ set row_height 3.78
 set margin $::env(FLOOR_MARGIN)
 set margin_x [expr {ceil($margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($margin / $row_height) * $row_height}]
-set m [expr {($margin_x + $margin_y) / 2.0}]
-set die_height [expr {($m * (1 + $aspect) + sqrt($m * $m * (1 - $aspect) ** 2 + $aspect * $core_area)) / $aspect}]
-set die_width [expr {$aspect * $die_height}]
 
-# Core on whole sites and rows, so that rows, tracks and macros line up with it
-set core_width [expr {round(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+# The outline was frozen at RTL freeze, and later RTL changes keep it
+if {[info exists ::env(FLOOR_CORE_SIZE)]} {
+  lassign $::env(FLOOR_CORE_SIZE) core_width core_height
+} else {
+  set m [expr {($margin_x + $margin_y) / 2.0}]
+  set die_height [expr {($m * (1 + $aspect) + sqrt($m * $m * (1 - $aspect) ** 2 + $aspect * $core_area)) / $aspect}]
+  set die_width [expr {$aspect * $die_height}]
+
+  # Core on whole sites and rows, so that rows, tracks and macros line up with it
+  set core_width [expr {round(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
+  set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
