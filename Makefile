@@ -567,4 +567,4 @@ SIGNOFF_FLAGS ?=
 signoff-run: SHELL := /bin/bash
 signoff-run: .SHELLFLAGS := -o pipefail -c
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | awk '{ print; fflush(); last = $$0 } END { exit last != "SIGNOFF PASS" }'
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | awk '{ print; fflush(); last = $$0 } END { exit last !~ /^SIGNOFF PASS / }'
