@@ -238,10 +238,15 @@ found.
        via stack down to the ``Via1`` on the buffer's pin, which the router
        draws at the default width although the net carries the double rule.
      - medium
-     - Open. The router draws every pin-access piece at the default width.
-       A scripted widening of those pieces, checked by the kit's deck, is
-       the next attempt.
-     - ``make check-trunk``
+     - The router tapers a rule to the default width near every pin and
+       has no option against it. The trunk stage after the detailed route
+       (``flow/trunk_width.tcl``) widens each tapered piece where the
+       kit's spacing holds and joins close pieces of one net by a patch.
+       Widening every piece broke ``M2.b`` 89 times, since the router's
+       checker can't see these widths (run record r11). On r12,
+       54 of 813 nets keep a narrow piece that faces a neighbour within the
+       spacing. Left open after three attempts.
+     - ``make check-trunk``, the kit's deck at sign-off
      - open
    * - F5
      - The constraints source the sign-off command's helper for the mean

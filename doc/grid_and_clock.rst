@@ -138,13 +138,17 @@ along the spine to six tap buffers, which in r07 stand at these points.
 
 The tree builder makes the leaf trees below the taps, with at most eight
 sinks per buffer and a buffer every 200 um. Clock nets route on Metal4 and
-Metal5. Every clock net above the leaves, 801 of the 1,640 clock nets in
-r07, carries the rule ``clock_double`` of twice the minimum width and
+Metal5. Every clock net above the leaves, 813 of the 1,680 clock nets in
+r12, carries the rule ``clock_double`` of twice the minimum width and
 spacing (0.40 um and 0.42 um on Metal2 to Metal5), for the same 15-year
-life as the grid. The leaf nets keep the default rule. Where the router
-reaches a buffer's pin it draws the access piece on Metal2 at the minimum
-width, so 343 of the 801 nets are not double width over their whole length
-(r07, ``make check-trunk``). This is open.
+life as the grid. The leaf nets keep the default rule. Near every pin the
+router tapers the rule to the minimum width, mostly on a Metal2 piece of 1
+to 2.3 um between the pin's via and the wide wire. A stage after the
+detailed route widens those pieces wherever the kit's spacing allows (0.21
+um, 0.24 um along a parallel run over 1 um) and fills the gap to a close
+piece of the same net. In r12, 759 of the 813 nets above the leaves are
+double width over their whole length, and 54 keep a narrow piece that
+faces a neighbour on the next track (``make check-trunk``). This is open.
 
 The trunk and leaves hold 1,336 ``sg13g2_buf_16``, 141 clock gates
 (``sg13g2_slgcp_1``) and 161 delay cells for balancing. ``clk_reg`` has its
