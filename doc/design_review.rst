@@ -255,8 +255,9 @@ found.
      - medium
      - ``make views`` writes each mode's SDC with the budgets resolved to
        numbers, and reads it back in plain OpenSTA against the source SDC.
-     - ``make views`` read-back checks
-     - planned
+     - ``make views`` read-back checks; on r12 every SDC view gives the
+       source's worst setup and hold 0.00 ps apart
+     - closed
    * - F6
      - The ECO of r08 stopped after five antenna rounds on one clock leaf
        net at a ratio of 200.6 against 200, because each round's reroute
@@ -264,7 +265,7 @@ found.
      - medium
      - The ECO places diodes with 30% margin on the ratio, and still fails
        plainly if a net is left after the rounds.
-     - the next ECO run
+     - the next ECO run; r12 met timing without the ECO, so it has not run
      - planned
    * - F7
      - The surviving mutants were argued invisible only in a closing note.
@@ -281,7 +282,8 @@ found.
      - medium
      - ``make macro-hold`` is reported in every run record and every group
        must stay at or above zero.
-     - ``make macro-hold``, r09: ``A_ADDR`` +0.061 ns slow, +0.016 ns fast
+     - ``make macro-hold``, r12: ``A_ADDR`` +0.031 ns slow, +0.001 ns fast
+       (r09: +0.061 and +0.016 ns)
      - passes
    * - F9
      - The current-density check reads each cut's LEF figure per cut, and a
@@ -302,9 +304,10 @@ found.
      - The check now times a routed database on sign-off's per-corner SPEF
        and fails without one. The tree is balanced on the scaled estimates
        of F1.
-     - ``make check-clock``; r09 still reads 0.674 ns and 0.411 to
-       0.500 ns at slow, and the macro offset's aim is lowered for r10
-     - open
+     - ``make check-clock``; with the aim lowered to 0.25 ns, r12 reads
+       0.526 ns and 0.292 to 0.364 ns at slow (r09: 0.674 ns and 0.411 to
+       0.500 ns)
+     - closed
 
 Mutant survivors
 ----------------

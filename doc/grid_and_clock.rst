@@ -6,9 +6,9 @@ the die edge. Sixteen SRAM strips stand in two rows, with a 325 um spine
 between them, four channels and a 60 um middle gap. The grid and the clock
 trunk are both built around that floorplan. This note gives what a chip
 integrator needs from them. Every figure names the run that measured it.
-Run r07 is the timing ECO of r05's routed database and the layout that the
-hand-off views are built from. The ECO changed no supply shape, so figures
-that r05 measured on the grid still hold for r07.
+Run r12 is the signed-off layout that the hand-off views are built from.
+The grid has not changed since r05, so its shapes are the same in every run
+named here.
 
 Power grid
 ----------
@@ -44,13 +44,16 @@ The widths come from three constraints.
 * IR drop. With both ends of every stripe fed, the drop along the
   TopMetal1 stripes scales with 1 / (N x w). Our estimate for 27 stripes of
   3.7 um per rail (N x w = 99.9 um) is 7.8 mV at the peak workload, against
-  a budget of 1.6% (19.2 mV). Sign-off measured 6.98 mV (0.58%) on VDD and
-  7.22 mV (0.60%) on VSS on r07.
+  a budget of 1.6% (19.2 mV). Sign-off measured 6.96 mV (0.58%) on VDD and
+  7.12 mV (0.59%) on VSS at 191.0 mW on r12.
 * Current density. Every wire and cut is held to 70% of 60% of the
   technology LEF's DC limit at 1.25 times the workload's current. A 3.7 um
   TopMetal1 stripe then carries 23 mA and a 10 um tap 67 mA, about twice
-  the even share. ``make check-current`` on r05 gave a worst of 0.673 of
-  the allowed density, on a Metal1 rail.
+  the even share. ``make check-current`` on r12 gives a worst of 0.924 of
+  the allowed density, on a Metal1 rail under the channel-3 register
+  tree's buffers (x = 2233.55, y = 669.06 um), the only item above 0.9.
+  These figures rest on typical power and on the SRAM abstract's supply
+  pins, so they are estimates.
 * The macros' Metal4 straps. Once a strip is turned, its ``VDD!`` lines run
   east-west but only across a 38.8 um band beside the pin edge, and
   ``VDDARRAY!`` covers the rest. A stripe over the array meets only four of
@@ -157,48 +160,39 @@ own small tree in the north-east corner, under its pin at x = 2534.88 um.
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock check measures the tree without OCV derates. On r07 it was run
-twice, once on the flow's own extraction (``make check-clock``, the figure
-the README quotes) and once on sign-off's SPEFs, which scale the
-capacitance by 1.12 at slow and 0.88 at fast. The views carry sign-off's
-parasitics, so an integrator should use the second set. The targets are
-insertion at most 3.0 ns and skew within 0.6 ns over every sink, the 32
-macro clock pins included.
+The clock check (``make check-clock``) measures the tree without OCV
+derates on sign-off's SPEFs, which scale the capacitance by 1.12 at slow and
+0.88 at fast. Its own nominal extraction read r07's slow skew 0.2 ns low
+(design review F10), so it no longer has one. The targets are insertion at
+most 3.0 ns and skew within 0.6 ns over every sink, the 32 macro clock pins
+included. These are the figures of r12.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Insertion, flow extraction
-     - Skew, flow extraction
-     - Insertion, sign-off SPEF
-     - Skew, sign-off SPEF
-     - Mean register arrival, sign-off SPEF
+     - Insertion (latest sink)
+     - Skew over 5,155 sinks
+     - Mean register arrival
    * - slow
-     - 1.607 ns
-     - 0.495 ns
-     - 2.174 ns
-     - 0.690 ns (over target)
-     - 1.982 ns
+     - 2.267 ns
+     - 0.526 ns
+     - 2.105 ns
    * - typ
-     - 1.028 ns
-     - 0.321 ns
-     - 1.461 ns
-     - 0.488 ns
-     - 1.298 ns
+     - 1.494 ns
+     - 0.347 ns
+     - 1.386 ns
    * - fast
-     - 0.698 ns
-     - 0.216 ns
-     - 1.044 ns
-     - 0.365 ns
-     - 0.905 ns
+     - 1.043 ns
+     - 0.244 ns
+     - 0.972 ns
 
-On ``clk_reg`` the insertion is 0.555, 0.360 and 0.253 ns and the skew
-0.136, 0.096 and 0.075 ns at slow, typ and fast on sign-off's SPEFs.
+On ``clk_reg`` the insertion is 0.465, 0.300 and 0.209 ns and the skew
+0.044, 0.030 and 0.021 ns at slow, typ and fast.
 
 The port budgets count from the mean register arrival in the last column,
-and sign-off reads the same figure. The Liberty models carry the clock's
-insertion in their arcs, so a top does not add it again.
+which sign-off reads too. The Liberty models carry the clock's insertion in
+their arcs, so a top does not add it again.
 
 Macro clock offset
 ~~~~~~~~~~~~~~~~~~
@@ -206,24 +200,22 @@ Macro clock offset
 The macro leaf nets leave the tree one level early, so the SRAM clock pins
 run ahead of the registers' mean arrival. That gives the SRAM read path its
 margin at the slow corner. The target is 0.2 to 0.4 ns early at slow, and
-no later than the registers at fast.
+no later than the registers at fast. The tree balance aims at 0.25 ns on
+the flow's scaled estimates, and routing adds about 0.05 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Flow extraction (r07)
-     - Sign-off SPEF (r07)
+     - r12
+     - r09 (aim 0.38 ns)
    * - slow
-     - 0.274 to 0.378 ns early
-     - 0.414 to 0.497 ns early (over target)
-   * - typ
-     - 0.177 to 0.243 ns early
-     - 0.277 to 0.325 ns early
+     - 0.292 to 0.364 ns early
+     - 0.411 to 0.500 ns early (over target)
    * - fast
-     - 0.120 to 0.165 ns early
-     - 0.197 to 0.226 ns early
+     - 0.164 to 0.173 ns early
+     - 0.191 to 0.257 ns early
 
-On sign-off's parasitics the slow-corner skew and offset are over their
-targets, which the flow's own extraction does not show. Both are open until
-the clock check reads sign-off's SPEFs and the tree is rebalanced on them.
+The earlier macro clocks of r09 set its slow skew of 0.674 ns. With the
+lower aim, the hold at the macro address pins has less room, +0.001 ns at
+fast on r12 (``make macro-hold``).

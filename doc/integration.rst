@@ -7,8 +7,8 @@ edge, the replicator on the east edge, the register port, clocks and resets
 on the north edge and the test pins on the south edge. The supply enters at
 ten TopMetal2 pins per rail along the north and south edges. This note
 gives what a chip team needs to place, connect, time and test the block.
-The figures come from run r07, the layout that the views are built from,
-and will be updated with the next run. The grid and the clock tree are
+The figures come from run r12, the signed-off layout that the views are
+built from. The grid and the clock tree are
 described in Yasso-MRC power grid and clock trunks, and the behaviour at
 the ports in Yasso-MRC interface.
 
@@ -198,7 +198,7 @@ with a helper of the sign-off command, which a chip team does not have. The
 SDC views have it resolved to numbers, one file per mode and corner. Each
 budget counts from one reference register whose arrival is nearest the
 mean, at its late arrival for a maximum delay and its early arrival for a
-minimum delay. For r07 these are:
+minimum delay. For r12 these are:
 
 .. list-table::
    :header-rows: 1
@@ -208,30 +208,30 @@ minimum delay. For r07 these are:
      - ``clk_core``, late / early (mbist)
      - ``clk_reg``, late / early
    * - slow
-     - 2.0808 / 1.8826 ns
-     - 2.0865 / 1.8877 ns
-     - 0.4693 / 0.4246 ns
+     - 2.2103 / 1.9998 ns
+     - 2.2104 / 1.9999 ns
+     - 0.4580 / 0.4143 ns
    * - typ
-     - 1.3633 / 1.2335 ns
-     - 1.3675 / 1.2372 ns
-     - 0.3051 / 0.2761 ns
+     - 1.4550 / 1.3164 ns
+     - 1.4556 / 1.3169 ns
+     - 0.2941 / 0.2661 ns
    * - fast
-     - 0.9501 / 0.8596 ns
-     - 0.9535 / 0.8627 ns
-     - 0.2121 / 0.1919 ns
+     - 1.0203 / 0.9231 ns
+     - 1.0213 / 0.9241 ns
+     - 0.2053 / 0.1858 ns
 
-For example, the parser's 3.6 ns becomes ``set_input_delay -max 5.6807``
+For example, the parser's 3.6 ns becomes ``set_input_delay -max 5.8103``
 on ``clk_core`` in ``yasso_mrc_func_slow.sdc``, and the replicator's 4.0 ns
-becomes ``set_output_delay -max 1.9192``. The shift mode uses the func
+becomes ``set_output_delay -max 1.7897``. The shift mode uses the func
 figures. Read on the timing netlist with the same corner's SPEF, every one
 of the nine SDC views gives the source constraints' worst setup and hold
-slack within 0.1 ps.
+slack within 0.1 ps (0.00 ps apart on r12).
 
 Hold margin at the ports
 ------------------------
 
 The table gives the worst hold slack of each port group at the fast corner
-on r07, with sign-off's parasitics and the SDC views, so with the 0 ns
+on r12, with sign-off's parasitics and the SDC views, so with the 0 ns
 minimum delays and the 0.05 ns hold uncertainty already counted. An input
 group with slack ``s`` still holds if its data changes up to ``s`` before
 the mean clock arrival. An output group with slack ``s`` meets a receiver
@@ -246,39 +246,39 @@ that asks up to ``s`` of hold beyond the 0.05 ns.
      - mbist
      - Worst port
    * - parser inputs
-     - 0.168 ns
-     - 0.168 ns
-     - 0.171 ns
-     - ``hdr_data[249]``
+     - 0.218 ns
+     - 0.218 ns
+     - 0.219 ns
+     - ``hdr_meta[13]``
    * - ``hdr_ready``
-     - 0.286 ns
-     - 0.286 ns
-     - 0.283 ns
+     - 0.225 ns
+     - 0.225 ns
+     - 0.224 ns
      -
    * - replicator outputs
-     - 0.157 ns
-     - 0.157 ns
-     - 0.154 ns
-     - ``res_match[3]``
+     - 0.147 ns
+     - 0.147 ns
+     - 0.146 ns
+     - ``res_match[16]``
    * - register inputs
-     - 0.133 ns
-     - 0.133 ns
-     - 0.133 ns
-     - ``reg_addr[6]``
-   * - register outputs
-     - 0.179 ns
-     - 0.179 ns
-     - 0.179 ns
-     - ``reg_rdata[2]``
-   * - test inputs
-     - 0.139 ns
-     - 0.139 ns
      - 0.142 ns
-     - ``scan_in[3]``
+     - 0.142 ns
+     - 0.142 ns
+     - ``reg_addr[10]``
+   * - register outputs
+     - 0.197 ns
+     - 0.197 ns
+     - 0.197 ns
+     - ``reg_ack``
+   * - test inputs
+     - 0.056 ns
+     - 0.056 ns
+     - 0.057 ns
+     - ``scan_in[6]``
    * - test outputs
-     - 0.255 ns
-     - 0.255 ns
-     - 0.252 ns
+     - 0.275 ns
+     - 0.275 ns
+     - 0.274 ns
      - ``scan_out[6]``
 
 The resets have no hold check. ``make views-margins`` writes this table at
@@ -298,18 +298,18 @@ writes an SRAM. There are eight chains from ``scan_in[k]`` to
 
    * - Chains
      - Clock
-     - Length (r07 netlist)
-   * - 0, 3
+     - Length (r12 netlist)
+   * - 0
      - ``clk_core``
-     - 718 flops
-   * - 1, 2, 4, 5, 6
+     - 731 flops
+   * - 1 to 6
      - ``clk_core``
-     - 719 flops
+     - 732 flops
    * - 7
      - ``clk_reg``
      - 85 flops
 
-One load therefore takes 719 shifts, 28.8 us at 40 ns. Only the shift is a
+One load therefore takes 732 shifts, 29.3 us at 40 ns. Only the shift is a
 timed mode. A capture cycle (``scan_en`` low) has no constraints of its own
 and should run at the shift rate.
 
@@ -326,14 +326,15 @@ Memory BIST runs March C- on all sixteen SRAMs at the functional clock:
    ``hdr_ready`` rises. The tables are overwritten, so the host must write
    every rule again before enabling it.
 
-The scan shift and BIST simulations pass on the r07 netlist (``make
-sim-scan``, ``make sim-mbist``).
+The scan shift and BIST simulations pass on the r12 netlist (``make
+sim-scan``, ``make sim-mbist``), and the BIST fails as it should with the
+faulty SRAM model.
 
 Views
 -----
 
-``make views`` writes the views into ``build/views`` from the ECO stage's
-final database and reads each one back. A view whose check fails stops the
+``make views`` writes the views into ``build/views`` from the flow's final
+database, the one sign-off passed, and reads each one back. A view whose check fails stops the
 target, and the check logs stay in ``build/views/checks``.
 
 .. list-table::
@@ -357,7 +358,7 @@ target, and the check logs stay in ``build/views/checks``.
        left out as in ``yasso_mrc.v``
      - all
    * - ``yasso_mrc_timing.v``
-     - Netlist for timing with the SPEFs, with the 1,013 antenna diodes
+     - Netlist for timing with the SPEFs, with the 265 antenna diodes
      - all
    * - ``yasso_mrc_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing models of the block, each written with its corner's cells,
@@ -371,7 +372,7 @@ target, and the check logs stay in ``build/views/checks``.
      - as named
 
 Use ``yasso_mrc_timing.v`` for flat timing. The SPEFs name the antenna
-diodes, which load their nets, and with ``yasso_mrc.v`` 65 nets are left
+diodes, which load their nets, and with ``yasso_mrc.v`` some nets are left
 partly annotated. On r07 that moved the worst hold at slow by 40 ps.
 
 The fast corner's SRAM view is characterized at -55 C and the cells' at
@@ -380,20 +381,19 @@ The fast corner's SRAM view is characterized at -55 C and the cells' at
 What is estimated or open
 -------------------------
 
-These items come from run r07 and will be updated with the next run.
+These items come from run r12.
 
-* Setup misses by 0.308 ns at the slow corner in ``func`` and ``mbist``, on
-  seven register-read endpoints into ``u_reg_core/xfer_rdata``. The
-  timing models carry these paths only where they reach a port, so the
-  miss is inside the block.
-* Slew misses its limit on 19 SRAM input pins, up to 0.631 ns against the
-  macro's 0.595 ns.
-* The clock trunk rule is not kept where the router reaches a buffer's pin
-  on Metal2, on 343 of the 801 nets above the leaves.
-* On sign-off's parasitics the clock skew at slow is 0.690 ns against the
-  0.6 ns target, and the SRAM clock pins run 0.414 to 0.497 ns early
-  against 0.2 to 0.4 ns.
+* Hold at the SRAM address pins is +0.001 ns at the fast corner, the
+  block's worst hold. It is met, with no margin beyond sign-off's 5% OCV
+  and 0.05 ns uncertainty.
+* The clock trunk rule is not kept on 54 of the 813 nets above the leaves,
+  each on a Metal2 piece near a buffer pin that faces a neighbour within
+  the kit's spacing.
 * IR drop and current density rest on the SRAM's LEF abstract and on the
-  typical corner's power, so they are estimates inside the macros.
+  typical corner's power, so they are estimates inside the macros. One
+  Metal1 rail is at 0.924 of the allowed current density.
+* The timing models were written with the SDC's driving cell on every
+  input, the clock ports included, so the clock arcs may carry that cell's
+  delay. This was not measured.
 * The LEF gives no metal area inside the block for the antenna check at
   the chip.

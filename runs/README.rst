@@ -118,3 +118,23 @@ the run did not reach that stage. Each run has a record beside this file.
      -
      -
      - 38,157 at GR
+   * - r11 clock trunk widening, three attempts on r09's routed database
+     - 0ac22dc / b14416f to 88cb27b
+     - trunk stage, filler cells and GDS in a scratch folder
+     - unchanged from r09
+     -
+     -
+     -
+     - 99 (kit Metal tables, attempt 1); 0 (attempts 2 and 3)
+     -
+     -
+   * - r12 release build, outline kept, trunk stage, macro offset 0.25 ns
+     - 0ac22dc / d4842a9
+     - GDS, full sign-off with the release bars: SIGNOFF PASS
+     - +0.091 sign-off (func, slow)
+     - 0
+     - +0.001 sign-off (fast)
+     - 0
+     - 0 (kit deck)
+     - 766,493
+     - 38,301 without fill
