@@ -139,3 +139,51 @@ Worst current density       0.712                0.924
 Not checked: the kit's extra DRC rules and density, which sign-off leaves
 out for a release of this size, and the inside of the SRAM macros, which
 DRC and LVS read as black boxes.
+
+Rebuild from a fresh clone
+--------------------------
+
+``make signoff NUM_CORES=14 SIGNOFF_JOBS=15 SIGNOFF_FLAGS=--release`` then
+ran in a fresh clone of commit 7c4b1a1 with an empty ``build/``, from
+synthesis on. It rebuilt the same layout. The router's database, the
+widened database, the final database and the final netlist have the same
+SHA-256 as in the build above (``6_final.odb`` 0443be7bedc9...). The flow took
+59 minutes to GDS (detailed route 35 minutes).
+
+The sign-off run gave the same verdict and figures, ``SIGNOFF PASS
+yasso_mrc: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+(setup +0.091193 ns, hold +0.000958 ns). ``make signoff`` then printed,
+in 95 minutes in all::
+
+    PASS gds (3461 s)
+    PASS signoff-run (1123 s)
+    PASS macro-hold (100 s)
+    PASS check-floorplan (4 s)
+    PASS check-floorplan-bad (3 s)
+    PASS check-clock (93 s)
+    PASS check-clock-bad (11 s)
+    FAIL check-trunk (11 s)
+    PASS check-trunk-bad (14 s)
+    PASS sim-scan (132 s)
+    PASS sim-scan-bad (100 s)
+    PASS sim-mbist (55 s)
+    PASS sim-mbist-bad (41 s)
+    PASS sim-four-state (1 s)
+    PASS sim-four-state-bad (1 s)
+    PASS check-current (45 s)
+    PASS check-current-bad (49 s)
+    PASS views (415 s)
+    PASS views-bad (24 s)
+
+``check-trunk`` fails on the 54 nets of the open row (759 of 813 pass),
+and the make target exits non-zero for that reason alone.
+
+The views, with their sizes in bytes: ``yasso_mrc.gds`` 88,943,648,
+``yasso_mrc.lef`` 210,477, ``yasso_mrc.v`` 7,015,420, ``yasso_mrc_pg.v``
+8,157,486, ``yasso_mrc_timing.v`` 7,030,251, the Liberty files about
+415,500 each, the SPEFs 57,594,440 each, and nine SDC files of 3.3 to 4.2
+kB. Each one was read back: the GDS by KLayout against the LEF, the LEF
+into OpenROAD against the database, each Liberty into OpenROAD with the LEF
+and its SDC, the netlists and every SDC into OpenSTA with the corner's
+SPEF. Every SDC gives the source constraints' worst setup and hold slack
+0.00 ps apart.

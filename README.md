@@ -8,92 +8,97 @@ gives the replicator the match vector of up to 128 ternary rules, the first
 match, the match count and the union of the matched rules' tool-port masks.
 It is one flat block, `yasso_mrc`, on IHP SG13G2.
 
-![Routed layout, run r09](runs/r09_routed.png)
+![Routed layout, run r12](runs/r12_routed.png)
+
+## Release 1.0
+
+Release 1.0 is the layout of run r12, signed off by `signoff run
+signoff/yasso_mrc.toml --release` with SIGNOFF PASS (30 checks passed; not
+applicable: frozen, rebuilt, levels and faults, which this block has
+none of). The RTL is that of commit 0ac22dc and the flow that of commit
+d4842a9. The run's record, with the tool's lines, is in `runs/`. It
+contains the GDS, the netlists, the abstract, the Liberty, SPEF and SDC
+views per corner and mode (`make views`, every view read back), the IR and
+current-density reports, the integration notes and the grid and clock note
+in `doc/`. What stays open is listed below. The tag `release-1.0` marks the
+commit.
 
 ## Targets and results
 
-The layout figures come from run r09 (RTL at commit 0ac22dc, flow at commit
-c35467d, no ECO), which the sign-off configuration points at, and from its
-sign-off run of the timing, electrical, clock, routing and antenna checks.
-Rows that r09 has not measured name the earlier run: r05 (RTL 643cebc, flow
-410bc1f, full sign-off) or r07 (the ECO of r05, full sign-off). The bench
-figures come from r05's sign-off run unless the row names a commit. The
-clock rows are on sign-off's parasitics, read with `make check-clock`.
+All figures come from run r12 (RTL 0ac22dc, flow d4842a9) and its sign-off
+run with the release bars, unless the row names another source. The clock
+rows are on sign-off's parasitics, read with `make check-clock`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Key rate | 62.5 Mkeys/s | 62.5 Mkeys/s | r05 sign-off, test=workload; bench of commit f448b26 |
-| Latency | at most 10 cycles | 8 cycles | bench of commit f448b26 |
-| Rule write, idle | at most 600 cycles | 534 cycles | r05 sign-off |
-| Outline | 1.5:1, 53% utilization | die 2919.36 x 1946.70 um (5.683 mm2), core 2858.88 x 1886.22 um (5.392 mm2), 53.0% at floorplan, 58.7% after routing | r09 |
-| Instances as placed | about 32,000 | 38,290 without fill (size limit 48,000) | r09 |
-| Setup, all modes and corners | met | +0.139 ns at slow (func and mbist), +2.320 ns in shift | r09 sign-off (r07: -0.308 ns) |
-| Hold, all modes and corners | met | +0.016 ns at fast (func and mbist) | r09 sign-off |
-| Slew, capacitance, fan-out | within limits | met; worst macro pin 0.537 ns against 0.595 | r09 sign-off (r07: 19 macro pins up to 0.631 ns) |
-| Clock insertion / skew, slow | 3.0 ns / 0.6 ns | 2.275 / 0.674 ns (skew open); typ 0.475 ns skew, fast 0.349 ns | r09, `make check-clock` |
-| Macro clock pins early | 0.2 to 0.4 ns at slow, not late at fast | 0.411 to 0.500 ns at slow (open), 0.191 to 0.257 ns at fast | r09, `make check-clock` |
-| Macro input hold (design review R11) | at or above zero | `A_ADDR` +0.061 ns slow, +0.016 ns fast; every group met | r09, `make macro-hold` |
-| Clock trunk width | twice the minimum over the whole length | 294 of 795 nets have one Metal2 pin-access piece at minimum width (open) | r09, `make check-trunk` |
-| DRC (kit deck), LVS, antennas | clean | 0 DRC markers and LVS pass on r05 and r07; 0 antenna nets and 0 router violations on r09 | r05, r07 and r09 sign-off |
-| Power, peak workload | | 191 mW (IR solver's total, typical) | r09 sign-off, power and ir checks |
-| Static IR drop | 1.6% at the workload's power | 0.60% VDD, 0.59% VSS | r09 sign-off |
-| Current density | 70% of 60% of the DC limit at 1.25 times the current | worst 0.712 of the allowed density (Metal1 rail), no piece above 0.9 | r09, `make check-current` |
-| Scan shift, eight chains, final netlist | every chain | 8 of 8 | r09, `make sim-scan` |
-| Memory BIST, final netlist | passes; fails on a faulty macro | pass in 11,268 edges | r09, `make sim-mbist` (faulty model: r05) |
-| Outputs known after reset (Icarus) | no X or Z | 13 of 13 | `make sim-four-state` (r05) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 98.3% lines, 97.8% branches; 28 of 30 and 18 of 20 | bench of commit f448b26 |
+| Key rate | 62.5 Mkeys/s | 62.5 Mkeys/s | r12 sign-off, test=workload |
+| Latency | at most 10 cycles | 8 cycles | r12 sign-off, bench |
+| Rule write, idle | at most 600 cycles | 534 cycles | r12 sign-off, bench |
+| Outline | 1.5:1, 53% utilization, die at most 5,684,000 um2 | die 2919.36 x 1946.70 um (5,683,118 um2), core 2858.88 x 1886.22 um, 53.1% at floorplan, 58.8% after routing | r12 |
+| Instances as placed | about 32,000 | 38,301 without fill (size limit 48,000) | r12 |
+| Setup, all modes and corners | met | +0.091 ns at slow (func and mbist), +2.449 ns in shift; TNS 0 | r12 sign-off |
+| Hold, all modes and corners | met | +0.001 ns at fast (func and mbist), +0.056 ns in shift | r12 sign-off |
+| Slew, capacitance, fan-out | within limits | 0 pins over; worst macro pin slew 0.580 ns against 0.595 | r12 sign-off |
+| Clock insertion / skew, slow | 3.0 ns / 0.6 ns | 2.267 / 0.526 ns; typ 1.494 / 0.347 ns, fast 1.043 / 0.244 ns | r12, `make check-clock` |
+| Macro clock pins early | 0.2 to 0.4 ns at slow, not late at fast | 0.292 to 0.364 ns at slow, 0.164 to 0.173 ns at fast | r12, `make check-clock` |
+| Macro input hold (design review R11) | at or above zero | `A_ADDR` +0.031 ns slow, +0.001 ns fast; every group met | r12, `make macro-hold` |
+| Clock trunk width | twice the minimum over the whole length | 759 of 813 nets; 54 keep one Metal2 piece at the minimum width (open) | r12, `make check-trunk` |
+| DRC (kit deck), LVS, antennas | clean | 0 markers (590 rules), LVS pass, 0 antenna nets, 0 router violations | r12 sign-off |
+| Power, peak workload | | 191.0 mW (typical), 138.0 mW of it in the SRAMs | r12 sign-off |
+| Static IR drop | 1.6% at the workload's power | 0.58% VDD (6.96 mV), 0.59% VSS (7.12 mV) | r12 sign-off |
+| Current density | 70% of 60% of the DC limit at 1.25 times the current | worst 0.924 of the allowed density (VDD Metal1 rail), one item above 0.9 | r12, `make check-current` |
+| Scan shift, eight chains, final netlist | every chain | 8 of 8, 5,208 flops | r12, `make sim-scan` |
+| Memory BIST, final netlist | passes; fails on a faulty macro | pass in 11,268 edges; the faulty model fails | r12, `make sim-mbist` |
+| Outputs known after reset (Icarus) | no X or Z | 13 of 13 | RTL of 0ac22dc, `make sim-four-state` in r12's `make signoff` |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 98.3% lines, 97.8% branches; 28 of 30 and 18 of 20 | r12 sign-off |
 
 ## What is closed and what is open
 
-The design is not signed off. Run r09 (the flow's own layout, no ECO)
-passes sign-off's timing, electrical, clock, routing and antenna checks in
-every mode and corner. A full sign-off run on r09 had passed 26 checks
-(among them slack, electrical, clocks, power, ir, equiv, gatesim, mutants
-and coverage) when the session stopped, before DRC and LVS finished, so
-r09 has no verdict; the last completed full run is r07's. The project's own clock
-check fails on r09 at the slow corner (skew and macro offset), and the
-trunk width stays open. Run r10 rebuilds from the tree with the macro
-offset aimed lower; its record says how far it got.
+The design is signed off: run r12 gives SIGNOFF PASS with the release bars,
+and every own check of `make signoff` passes apart from the trunk width,
+which stays open. `make signoff` ran from a fresh clone of commit 7c4b1a1
+with an empty `build/` (run record r12).
 
-Closed: the specification, interface and review table; the full RTL; the
-testbench with its reference model (twelve runs, all passing); coverage and
-mutants, with every surviving mutant argued in the design review; constraints
-for `func`, `shift` and `mbist`; the flow to GDS with a database and make
-target per stage; the flow's estimates and extraction correlated with
-sign-off (on r07, the flow's extraction gives sign-off's worst 20 setup and
-hold endpoints in every mode and corner to 0.1 ps); the timing ECO stage;
-DRC with the kit's deck on r05 and r07 (no marker), LVS, antennas, routing,
-IR drop; current density, with the per-cut reading of the via limits
-settled from the kit's process specification (section 2.15, Maximum Current
-Densities, which gives every via in mA per via); the hand-off views with
-per-corner Liberty and SPEF and SDC that reads without the sign-off
-command, each read back; scan shift, memory BIST and four-state
-simulations; the CI.
+Closed: the specification, interface and review table; the RTL; the
+testbench with its reference model; coverage and mutants, with every
+surviving mutant argued in the design review; constraints for `func`,
+`shift` and `mbist`; the flow to GDS with a database and make target per
+stage; the flow's estimates and extraction correlated with sign-off; setup,
+hold, slew, capacitance and fan-out in every mode and corner; the clock
+skew, insertion and macro offset at every corner; DRC with the kit's deck,
+LVS, antennas, routing, IR drop; current density, with the per-cut reading
+of the via limits settled from the kit's process specification (section
+2.15, Maximum Current Densities); the hand-off views, each read back and
+each check failing on its bad input; scan shift, memory BIST and
+four-state simulations; the CI.
 
-Open, by class:
+Open:
 
-- Timing and electrical: closed on r09 by the register-read change (F2)
-  and the correlated estimates (F1, F3), to be confirmed by a full sign-off
-  run.
-- Clock: on sign-off's parasitics r09's slow skew is 0.674 ns (target 0.6)
-  and its macro pins 0.411 to 0.500 ns early (0.2 to 0.4); r07 read 0.690 ns
-  and 0.414 to 0.497 ns. The check's own nominal extraction had hidden this
-  (F10). The double-width rule does not cover the Metal2 piece where the
-  router reaches a clock buffer's pin (294 of 795 nets above the leaves on
-  r09, F4); no attempt at it has been run yet.
-- The ECO stage now reads the per-corner estimates, extracts as sign-off
-  does and places antenna diodes with margin (F1, F6), but it has not run
-  since those changes, and it is no longer in the sign-off chain because
-  r09 met timing without it.
-- Weaknesses: the bench cannot see a BIST controller that stops writing,
+- Clock trunk width: 54 of 813 clock nets above the leaves keep one Metal2
+  piece at the minimum width near a buffer pin. The router tapers the rule
+  at every pin and has no option against it; the trunk stage widens the
+  tapered pieces where the kit's spacing holds, and these 54 face a
+  neighbour within it. Three attempts are recorded (r11), and the row
+  stays in `signoff/pending`.
+- The ECO stage reads the per-corner estimates and places antenna diodes
+  with margin, but it has not run since those changes. r12 met timing
+  without it, so it is not in the sign-off chain.
+- Not checked: sign-off leaves out the kit's extra DRC rules and the
+  density rules for a release of this size, and reads the SRAMs as black
+  boxes in DRC and LVS.
+- Weaknesses: hold at the SRAM address pins is +0.001 ns at fast, with no
+  margin beyond sign-off's OCV and uncertainty; one Metal1 rail is at 0.924
+  of the allowed current density; the current-density and IR figures rest
+  on typical power and on the SRAM abstract's supply pins, so they are
+  estimates; the timing models were written with the SDC's driving cell on
+  the clock ports too, which may add its delay to the clock arcs (not
+  measured); the bench cannot see a BIST controller that stops writing,
   because the kit's macro model answers a write-through read with the
   expected pattern; in RTL simulation from a random start with the reset
   already low at time zero, flops behind a closed clock gate keep their
   start value (seen with some Verilator seeds, not in sign-off's runs); the
-  current-density figures rest on typical-corner power and on the SRAM
-  abstract's supply pins, so they are estimates; the VSS supply pins lie
-  inside the VDD ring on TopMetal2 and TopMetal1 and are reached from
-  TopMetal1 through TopVia2 (see the grid note).
+  VSS supply pins lie inside the VDD ring on TopMetal2 and TopMetal1 and
+  are reached from TopMetal1 through TopVia2 (see the grid note).
 
 ## RTL freeze
 
@@ -122,10 +127,14 @@ command installed on the machine; only its SIGNOFF PASS counts as signed off.
     make signoff                 # gds, signoff run, every own check and its bad case, views
     signoff run signoff/yasso_mrc.toml --only design,bench
 
-`make signoff` has not been run end to end since the ECO left its chain. Its
-parts take about 1.5 hours to GDS on 8 threads (r09), most of it in detailed
-routing, and the full sign-off about 1.5 hours more, most of it in the DRC
-deck (r07).
+`make signoff NUM_CORES=14 SIGNOFF_JOBS=15 SIGNOFF_FLAGS=--release` ran from a
+fresh clone in 95 minutes (run record r12), with SIGNOFF PASS and every own
+check passing except `check-trunk`, which is open. On 14 threads the flow takes
+about an hour to GDS, most of it in detailed routing, and the sign-off run
+about 18 minutes with 15 jobs. Results repeat exactly only at the same
+thread count. A change that moves the main figures needs a run with
+`--record` of its own (the command refuses it together with `--release`),
+and the new `runs/signoff.csv` committed.
 
 ## Layout of the repository
 
