@@ -20,8 +20,8 @@ d4842a9. The run's record, with the tool's lines, is in `runs/`. It
 contains the GDS, the netlists, the abstract, the Liberty, SPEF and SDC
 views per corner and mode (`make views`, every view read back), the IR and
 current-density reports, the integration notes and the grid and clock note
-in `doc/`. What stays open is listed below. The tag `release-1.0` marks the
-commit.
+in `doc/`. What stays open is listed below. Release 1.0 is commit a487c0d,
+tagged `release-1.0`; later commits change only documents and records.
 
 ## Targets and results
 
