@@ -16,8 +16,8 @@ Release 1.0 is the layout of run r12, signed off by `signoff run
 signoff/yasso_mrc.toml --release` with SIGNOFF PASS (30 checks passed; not
 applicable: frozen, rebuilt, levels and faults, which this block has
 none of). The RTL is that of commit 0ac22dc and the flow that of commit
-d4842a9. The run's record, with the tool's lines, is in `runs/`. It
-contains the GDS, the netlists, the abstract, the Liberty, SPEF and SDC
+d4842a9. The run's record, with the tool's lines, is in `runs/`. The
+release contains the GDS, the netlists, the abstract, the Liberty, SPEF and SDC
 views per corner and mode (`make views`, every view read back), the IR and
 current-density reports, the integration notes and the grid and clock note
 in `doc/`. What stays open is listed below. Release 1.0 is commit a487c0d,
