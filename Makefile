@@ -121,7 +121,8 @@ redo-gds:
 	$(MAKE) gds
 
 # Floorplan and scan targets on the placed database, and the same check on a
-# copy with bank 3 moved off its row, which must fail on macro_rows
+# copy with bank 3 moved off its row, which must fail on macro_rows, and on
+# one with a VSS pin cut back off the die edge, which must fail on supply_reach
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
 check-floorplan:
 	FLOORPLAN_ODB=$(PLACED_ODB) FLOW_CONFIG=flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
@@ -132,6 +133,11 @@ check-floorplan-bad:
 		scripts/check_floorplan.tcl > $(WORK)/moved_macro.log
 	cat $(WORK)/moved_macro.log
 	grep -q '^FAIL macro_rows:' $(WORK)/moved_macro.log
+	FLOORPLAN_ODB=$(PLACED_ODB) BAD_ODB=$(WORK)/inner_supply_pin.odb openroad -exit -no_init tests/cases/inner_supply_pin.tcl
+	! FLOORPLAN_ODB=$(WORK)/inner_supply_pin.odb FLOW_CONFIG=flow/config.mk openroad -exit -no_init \
+		scripts/check_floorplan.tcl > $(WORK)/inner_supply_pin.log
+	cat $(WORK)/inner_supply_pin.log
+	grep -q '^FAIL supply_reach/VSS:' $(WORK)/inner_supply_pin.log
 
 # Clock insertion, skew and macro offset, one session a corner, and the same
 # check on a copy with one macro pair clocked late, which must fail on

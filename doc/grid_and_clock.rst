@@ -38,6 +38,8 @@ Power grid
      - 10 um
      - TopMetal2 along the north and south edges, TopMetal1 along the east
        and west edges, 2 um outside the core, its two rails 5 um apart.
+       The outer VDD strap is opened at each VSS tap and carried across on
+       TopMetal1.
 
 The widths come from three constraints.
 
@@ -76,40 +78,45 @@ carries these keep-outs as obstructions.
 Supply pins
 -----------
 
-Each rail has ten pins of 20 x 10 um on TopMetal2, five on the ring along
-the north edge and five along the south edge, centred at x = 316.13,
-887.905, 1459.68, 2031.455 and 2603.23 um.
+Each rail has ten pins on TopMetal2, five along the north edge and five
+along the south edge. The two rails alternate along each edge, 285.9 um
+apart, and every pin runs from the die edge across its ring strap, so a
+chip wire on TopMetal2 meets it straight across the edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Strap
-     - Pin centres, south edge
-     - Pin centres, north edge
+     - Pin size
+     - Pin centres x
+     - Pin centres y, south and north
    * - ``VDD``
      - outer
-     - y = 8.24 um
-     - y = 1938.46 um
+     - 20 x 13.24 um
+     - 173.185, 744.96, 1316.735, 1888.51, 2460.29 um
+     - 6.62 and 1940.08 um
    * - ``VSS``
      - inner
-     - y = 23.24 um
-     - y = 1923.46 um
+     - 20 x 28.24 um
+     - 459.07, 1030.85, 1602.625, 2174.40, 2746.175 um
+     - 14.12 and 1932.58 um
+
+A VSS pin has to pass the outer VDD strap on its way in. The strap is
+therefore opened 30 um wide at each VSS tap, which keeps the 5 um of
+TM2.bR on both sides of the 20 um VSS lead, and VDD is carried across the
+opening by a TopMetal1 bridge of the strap's width. The bridge reaches
+20 um under the strap on each side and joins it there through two
+TopVia2 arrays of 5 x 5 cuts, the same arrays as at the ring's corners.
+A VDD stripe that reaches the strap inside a bridge lands on the bridge
+instead, and its own TopVia2 array is left out so that the cuts don't
+clash.
 
 The chip must feed all ten pins of each rail, because the drop above
 assumes every stripe fed from both ends. Sign-off puts its sources at the
 pin centres, so the drop in the chip's own feed comes on top of the
-block's.
-
-The VDD pins sit on the outer strap and are reached on TopMetal2 straight
-across the die edge. The LEF keeps a corridor open from the edge to each
-of them. The VSS pins sit on the inner strap, which the VDD ring encloses
-on TopMetal2 and TopMetal1 alike, so the chip's VSS must come in on
-TopMetal1 under the VDD strap and rise through TopVia2 into each VSS pin.
-TopMetal1 is free from the die edge to the VSS pins, apart from a VDD
-stripe at x = 308.83 to 312.53 um under the westmost pair, which leaves a
-window of about 12 um (x = 314.2 to 326.1 um) there. These windows are
-what the LEF's TopMetal1 obstructions leave open.
+block's. The LEF keeps each pin free of obstructions on TopMetal2 out to
+the die edge.
 
 Clock
 -----

@@ -84,13 +84,13 @@ metal area inside the block on a pin's net.
 Supply pins
 -----------
 
-``VDD`` and ``VSS`` each have ten pins of 20 x 10 um on TopMetal2, five along
-the north edge and five along the south edge, and the chip must feed all
-of them. The VDD pins can be reached on TopMetal2 across the die edge. The
-VSS pins lie inside the VDD ring and must be fed from TopMetal1 through
-TopVia2. Positions and the TopMetal1 windows are given in Yasso-MRC power
-grid and clock trunks. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to
-``VDD`` inside the block.
+``VDD`` and ``VSS`` each have ten pins on TopMetal2, five along the north
+edge and five along the south edge, the two rails alternating, and the chip
+must feed all of them. Every pin reaches the die edge, so a chip wire on
+TopMetal2 meets it straight across the edge, and the LEF keeps each pin
+free of obstructions out to the edge. Positions and sizes are given in
+Yasso-MRC power grid and clock trunks. The SRAMs' ``VDD!`` and
+``VDDARRAY!`` are joined to ``VDD`` inside the block.
 
 Clocks and resets
 -----------------

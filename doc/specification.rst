@@ -723,7 +723,11 @@ edge and five along the south edge, on a 10 um TopMetal2 strap along each edge.
 The two straps of an edge stand 5 um apart, because the kit's recommended rule
 TM2.bR asks that much beside TopMetal2 lines wider than 5 um over a parallel
 run of 50 um, and signal wires keep the same distance from every wide
-TopMetal2 shape. TopMetal1 stripes run north-south across the whole core, TopMetal2 and Metal5
+TopMetal2 shape. The two rails' taps alternate along each edge, and every
+pin runs from the die edge across its strap. Where a VSS tap passes the
+outer VDD strap, the strap is opened and VDD crosses the opening on a
+TopMetal1 bridge, so that the chip reaches every pin of both rails on
+TopMetal2. TopMetal1 stripes run north-south across the whole core, TopMetal2 and Metal5
 stripes east-west, and Metal1 follows the cell rails. ``VDD!`` and
 ``VDDARRAY!`` both join ``VDD``.
 

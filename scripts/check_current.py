@@ -16,6 +16,8 @@ ALLOWED = DERATE * SHARE
 NEAR = 0.9
 
 BUCKET_UM = 10.0
+BRIDGE_LAYER = "TopMetal1"
+BRIDGE_CUT = "TopVia2"
 LIST_LIMIT = 50
 
 # The solver's nodes on wide straps lie a few um apart, and a via connection in
@@ -617,6 +619,7 @@ class Judge:
         self.count = defaultdict(int)
         self.near = defaultdict(int)
         self.failures = []
+        self.openings = []
 
     def add(self, item):
         self.count[item.layer] += 1
@@ -757,6 +760,35 @@ def check_net(net, segments, layout, macros, tech):
         judge.add(Item(cut, milliamps / cuts, tech.limit[cut] * ALLOWED, "mA a cut",
                        f"{milliamps:.4f} mA on {cuts} cuts of {name} at {point_text(x / scale, y / scale)}",
                        net, at_um((x, y)), on_abstract((x, y))))
+
+    # Ring openings
+    # Where a supply tap of the other rail crosses the outer ring, the ring
+    # is carried across on a TopMetal1 bridge, the only TopMetal1 run east-west
+    # in this grid. Each bridge reports the current across its middle and
+    # through the TopVia2 arrays on it, which are judged above like any other
+    # wire and cut.
+    for rect, _ in layout.wires.get((net, BRIDGE_LAYER), []):
+        if rect[2] - rect[0] <= rect[3] - rect[1]:
+            continue
+        middle = (rect[0] + rect[2]) // 2
+        across_mA = sum(amperes * 1000.0 * POWER_MARGIN for layer0, x0, y0, layer1, x1, y1, amperes in segments
+                        if layer0 == layer1 == BRIDGE_LAYER
+                        and rect[1] <= round(y0 * scale) <= rect[3] and rect[1] <= round(y1 * scale) <= rect[3]
+                        and min(x0, x1) * scale < middle <= max(x0, x1) * scale)
+        arrays = [(milliamps, vias[cut][1][entry]) for (cut, entry), milliamps in via_current.items()
+                  if cut == BRIDGE_CUT and rect[0] <= vias[cut][1][entry][1] <= rect[2]
+                  and rect[1] <= vias[cut][1][entry][2] <= rect[3]]
+        where = point_text(middle / scale, (rect[1] + rect[3]) / 2 / scale)
+        if across_mA == 0.0 or not arrays:
+            judge.fail(BRIDGE_LAYER, f"ring opening at {where} carries no solver current across its bridge or cuts")
+            continue
+        width = rect[3] - rect[1]
+        bridge_ratio = across_mA * scale / width / (tech.limit[BRIDGE_LAYER] * ALLOWED)
+        cut_ratio = max(milliamps / instance[4] for milliamps, instance in arrays) / (tech.limit[BRIDGE_CUT] * ALLOWED)
+        judge.openings.append(
+            f"opening at {where}: {across_mA:.3f} mA across {width / scale:.1f} um of {BRIDGE_LAYER} "
+            f"(ratio {bridge_ratio:.3f}), {sum(m for m, _ in arrays):.3f} mA through {len(arrays)} "
+            f"{BRIDGE_CUT} arrays of {sum(i[4] for _, i in arrays)} cuts (worst cut ratio {cut_ratio:.3f})")
 
     for layer, count in unmatched.items():
         if count > LIST_LIMIT:
@@ -996,6 +1028,12 @@ def write_report(path, arguments, def_file, currents, judges, tech, summary, fai
                           f"{item.value:>9.4f} {item.allowed:>8.4f} {item.unit:<9} {item.ratio:>6.3f} "
                           f"{failing[layer]:>5}\n")
 
+        openings = [(judge.net, text) for judge in judges for text in judge.openings]
+        if openings:
+            out.write("\nRing openings (currents times the scale above)\n")
+            for net, text in openings:
+                out.write(f"  {net} {text}\n")
+
         failures = [(judge.net, layer, text) for judge in judges for layer, text in judge.failures]
         if failures:
             out.write("\nFailing items\n")
@@ -1074,6 +1112,8 @@ def main():
             verdict = "FAIL" if failing[layer] else "PASS"
             print(f"{verdict} current/{judge.net}/{layer}: worst of {judge.count[layer]} items, "
                   f"{judge.worst[layer].text()}")
+        for text in judge.openings:
+            print(f"check_current: {judge.net} {text}")
         for layer, text in judge.failures:
             print(f"FAIL current/{judge.net}/{layer}: {text}")
         failed += len(judge.failures)

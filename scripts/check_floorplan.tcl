@@ -299,6 +299,34 @@ foreach bterm [$block getBTerms] {
     judge power_sources/$net [expr {$boxes > 0 && ![llength $astray] && [dict size $held] == $boxes && !$doubled}] \
         "[expr {[llength $points] / 4}] feed points in $signoff_file, [dict size $held] of $boxes pins fed[expr {[llength $astray] ? ", off the pins: [join [lrange $astray 0 3] {, }]" : ""}]"
 
+    # Each pin reaches the die edge beyond its core edge, and no other net's
+    # TopMetal2 shape lies on it, so a chip wire meets it straight across the edge
+    set blocked {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set name "[um [$box xMin]] [um [$box yMin]]"
+            set north [expr {[$box yMin] >= [$core yMax] && [$box yMax] == [$die yMax]}]
+            set south [expr {[$box yMax] <= [$core yMin] && [$box yMin] == [$die yMin]}]
+            if {!$north && !$south} {
+                lappend blocked "$name short of the edge"
+                continue
+            }
+            foreach other [$block getNets] {
+                if {$other eq [$bterm getNet] || [$other getSigType] ni {POWER GROUND}} continue
+                foreach swire [$other getSWires] {
+                    foreach shape [$swire getWires] {
+                        if {[$shape isVia] || [[$shape getTechLayer] getName] ne [[$box getTechLayer] getName]} continue
+                        if {[$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin] && [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+                            lappend blocked "$name under [$other getName]"
+                        }
+                    }
+                }
+            }
+        }
+    }
+    judge supply_reach/$net [expr {$boxes > 0 && ![llength $blocked]}] \
+        "$boxes pins[expr {[llength $blocked] ? ", [join [lrange $blocked 0 3] {, }]" : " reach the die edge on their own TopMetal2"}]"
+
     judge supply_pins/$net $ok "layers [expr {[llength $layers] ? [join $layers /] : {none}}], taps north [dict get $counts north] south [dict get $counts south] east [dict get $counts east] west [dict get $counts west] elsewhere [dict get $counts inside], target 5 north and 5 south on TopMetal2"
 }
 if {!$supplies} { judge supply_pins 0 "no supply pins" }

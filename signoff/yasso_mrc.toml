@@ -84,29 +84,29 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # The chip's taps, at the centres of the block's supply pins: five per rail on
-# the TopMetal2 straps beyond the north and south core edges. They move with the
-# floorplan, and the floorplan check holds them to the pins.
+# TopMetal2 along the north and south die edges, the two rails alternating.
+# They move with the floorplan, and the floorplan check holds them to the pins.
 sources.VDD = [
-    ["TopMetal2", 316.13, 8.24],
-    ["TopMetal2", 887.90, 8.24],
-    ["TopMetal2", 1459.68, 8.24],
-    ["TopMetal2", 2031.46, 8.24],
-    ["TopMetal2", 2603.23, 8.24],
-    ["TopMetal2", 316.13, 1938.46],
-    ["TopMetal2", 887.90, 1938.46],
-    ["TopMetal2", 1459.68, 1938.46],
-    ["TopMetal2", 2031.46, 1938.46],
-    ["TopMetal2", 2603.23, 1938.46],
+    ["TopMetal2", 173.185, 6.62],
+    ["TopMetal2", 744.960, 6.62],
+    ["TopMetal2", 1316.735, 6.62],
+    ["TopMetal2", 1888.510, 6.62],
+    ["TopMetal2", 2460.290, 6.62],
+    ["TopMetal2", 173.185, 1940.08],
+    ["TopMetal2", 744.960, 1940.08],
+    ["TopMetal2", 1316.735, 1940.08],
+    ["TopMetal2", 1888.510, 1940.08],
+    ["TopMetal2", 2460.290, 1940.08],
 ]
 sources.VSS = [
-    ["TopMetal2", 316.13, 23.24],
-    ["TopMetal2", 887.90, 23.24],
-    ["TopMetal2", 1459.68, 23.24],
-    ["TopMetal2", 2031.46, 23.24],
-    ["TopMetal2", 2603.23, 23.24],
-    ["TopMetal2", 316.13, 1923.46],
-    ["TopMetal2", 887.90, 1923.46],
-    ["TopMetal2", 1459.68, 1923.46],
-    ["TopMetal2", 2031.46, 1923.46],
-    ["TopMetal2", 2603.23, 1923.46],
+    ["TopMetal2", 459.070, 14.12],
+    ["TopMetal2", 1030.850, 14.12],
+    ["TopMetal2", 1602.625, 14.12],
+    ["TopMetal2", 2174.400, 14.12],
+    ["TopMetal2", 2746.175, 14.12],
+    ["TopMetal2", 459.070, 1932.58],
+    ["TopMetal2", 1030.850, 1932.58],
+    ["TopMetal2", 1602.625, 1932.58],
+    ["TopMetal2", 2174.400, 1932.58],
+    ["TopMetal2", 2746.175, 1932.58],
 ]
