@@ -114,8 +114,9 @@ Clocks and resets
 The two clocks are asynchronous to each other. The block has its own
 balanced tree behind each clock pin, and its timing models include that
 insertion in their arcs, so the chip times up to the clock pins only. The
-insertion at each corner is given in Yasso-MRC power grid and clock
-trunks.
+models take each clock pin as an ideal edge, and the chip must add the
+effect of its own transition there (see Timing models). The insertion at
+each corner is given in Yasso-MRC power grid and clock trunks.
 
 Each reset is asserted asynchronously and released through its own
 synchronizer, two edges of its clock after the pin rises. Both clocks must
@@ -362,7 +363,7 @@ target, and the check logs stay in ``build/views/checks``.
      - all
    * - ``yasso_mrc_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing models of the block, each written with its corner's cells,
-       SRAM view and SPEF alone
+       SRAM view and SPEF alone, from the func SDC without its driving cell
      - 1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C
    * - ``yasso_mrc_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - Sign-off's extraction, capacitance scaled by 1.12, 1 and 0.88
@@ -378,6 +379,97 @@ partly annotated. On r07 that moved the worst hold at slow by 40 ps.
 The fast corner's SRAM view is characterized at -55 C and the cells' at
 -40 C. Sign-off and the views use them together as the fast corner.
 
+Timing models
+-------------
+
+Each timing model is written by ``flow/views.tcl`` in an OpenROAD session
+of its own, from its corner's func SDC with the ``set_driving_cell`` line
+taken out. OpenROAD's ``write_timing_model`` puts a port's driving cell
+into every arc of the model, and the chip's tree drives our clock pins, so
+a buffer of ours must not sit in the clock arcs. The clock pins are an
+ideal edge in every model. The SDC's OCV derates do not enter the models.
+
+Clock-to-output delay and output transition are tables of output load from
+1 to 300 fF. Setup, hold and the clock tree paths are single values with no
+input-transition axis, so each is written at a stated transition. Setup
+takes the largest transition that the SDC's ``sg13g2_buf_4`` gives at a
+data pin of that corner, rounded up to 5 ps, and hold takes an ideal edge,
+which is the pessimistic end for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Data input transition, setup
+     - Data input transition, hold
+     - ``sg13g2_buf_4`` at the data pins
+   * - slow
+     - 45 ps
+     - 0 ps
+     - 29 to 41 ps
+   * - typ
+     - 30 ps
+     - 0 ps
+     - 18 to 25 ps
+   * - fast
+     - 20 ps
+     - 0 ps
+     - 12 to 17 ps
+
+The chip must allow for its own transitions at the pins. On r12, a slower
+edge at a data pin raised setup and lowered hold by up to 6 ps per 10 ps at
+slow and typical and 5 ps at fast, and a 100 ps edge at a clock pin made
+every clock arc about 57 ps later at slow, 49 ps at typical and 38 ps at
+fast. Clock-to-output and hold then grow by that amount and setup shrinks
+by it.
+
+The driving cell's effect was measured on r12 by writing each corner with
+the func SDC as is and without ``set_driving_cell``, each in a session of
+its own. The table gives the model without it and, in brackets, the change
+with it, in ps. Clock-to-output is at 23.4 fF, and each figure is the
+larger of rise and fall. Data inputs had an ideal edge in both models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc (r12)
+     - slow
+     - typ
+     - fast
+   * - ``clk_core`` to ``res_valid``
+     - 2921 (+56)
+     - 1888 (+33)
+     - 1304 (+20)
+   * - ``clk_core`` to ``res_match[0]``
+     - 2604 (+56)
+     - 1709 (+33)
+     - 1192 (+20)
+   * - ``clk_reg`` to ``reg_ack``
+     - 1050 (+57)
+     - 666 (+34)
+     - 448 (+20)
+   * - ``clk_reg`` to ``reg_rdata[0]``
+     - 1171 (+57)
+     - 726 (+34)
+     - 478 (+20)
+   * - ``hdr_data[0]`` setup / hold
+     - -994 (-35) / 1124 (+30)
+     - -700 (-20) / 780 (+19)
+     - -531 (-12) / 567 (+12)
+   * - ``reg_wdata[31]`` setup / hold
+     - 762 (-31) / -569 (+36)
+     - 422 (-20) / -317 (+22)
+     - 247 (-13) / -172 (+14)
+   * - ``scan_in[0]`` setup / hold
+     - -871 (-34) / 981 (+34)
+     - -636 (-20) / 703 (+18)
+     - -495 (-12) / 534 (+12)
+
+With the driving cell every output would read 56 ps late at slow, which a
+chip would take as hold margin that is not there, and the setup arcs would
+be up to 37 ps too small. ``test_mode``, ``scan_en`` and ``mbist_en`` have
+no arcs, because the func SDC holds them by case analysis.
+
 What is estimated or open
 -------------------------
 
@@ -392,8 +484,7 @@ These items come from run r12.
 * IR drop and current density rest on the SRAM's LEF abstract and on the
   typical corner's power, so they are estimates inside the macros. One
   Metal1 rail is at 0.924 of the allowed current density.
-* The timing models were written with the SDC's driving cell on every
-  input, the clock ports included, so the clock arcs may carry that cell's
-  delay. This was not measured.
+* The timing models give setup and hold at one stated transition per
+  corner and take the clock pins as an ideal edge (see Timing models).
 * The LEF gives no metal area inside the block for the antenna check at
   the chip.

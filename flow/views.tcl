@@ -18,10 +18,9 @@ foreach library $::env(VIEW_LIBERTY) {
 read_db $odb_file
 read_spef $spef_file
 
-# Constraints of the corner's func SDC without set_driving_cell, because
-# write_timing_model counts the clock port's driving cell into every arc
-# of the model, and a top would then read hold at the block's ports better
-# than it is.
+# Constraints of the corner's func SDC without set_driving_cell
+# write_timing_model puts a port's driving cell into the model, so the clock
+# arcs would carry a buffer that the chip's own tree replaces (56 ps at slow).
 set input [open $sdc_file]
 set constraints [read $input]
 close $input
@@ -36,6 +35,15 @@ close $output
 read_sdc $model_sdc
 file delete $model_sdc
 
+# Input transition of the data inputs
+# Setup and hold come out as single values at one input slew. Setup is
+# written at the largest transition that the SDC's sg13g2_buf_4 gives at a
+# data pin of this corner, rounded up to 5 ps, and hold at an ideal edge,
+# which is the pessimistic end for each. The clock ports stay ideal.
+set input_transition [dict get {slow 0.045 typ 0.030 fast 0.020} $corner]
+set_input_transition -max $input_transition [all_inputs -no_clocks]
+set_input_transition -min 0.0 [all_inputs -no_clocks]
+
 # Timing model
 write_timing_model -library_name yasso_mrc_$corner -cell_name yasso_mrc $lib_file
-puts "Timing model of $odb_file at the $corner corner with $spef_file and $sdc_file written to $lib_file"
+puts "Timing model of $odb_file at the $corner corner with $spef_file, $sdc_file and a $input_transition ns input transition for setup written to $lib_file"
