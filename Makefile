@@ -43,7 +43,8 @@ PLACE_INPUTS := flow/pre_place.tcl flow/capture.tcl flow/input_registers.tcl flo
 	flow/resize_start.tcl flow/resize_end.tcl flow/place_check.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/post_cts.tcl $(or $(SDC_FILE),constraints/yasso_mrc.sdc)
 GRT_INPUTS := flow/fastroute.tcl flow/route_rules.tcl
-TRUNK_INPUTS := flow/trunk_width.tcl
+HOLD_INPUTS := flow/route_hold.tcl flow/extract.tcl flow/set_rc.tcl $(or $(SDC_FILE),constraints/yasso_mrc.sdc)
+TRUNK_INPUTS := flow/trunk_width.tcl flow/trunk_reroute.tcl
 
 define content_stamp
 $(STAMPS)/$(1).sum: FORCE
@@ -57,6 +58,7 @@ $(eval $(call content_stamp,place,$(PLACE_INPUTS),Clock tree))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),Global route))
 $(eval $(call content_stamp,grt,$(GRT_INPUTS),Detailed route))
 $(eval $(call content_stamp,route,,Finishing))
+$(eval $(call content_stamp,hold,$(HOLD_INPUTS),Finishing))
 $(eval $(call content_stamp,trunk,$(TRUNK_INPUTS),Finishing))
 $(eval $(call content_stamp,final,flow/final_names.tcl,End))
 
@@ -85,18 +87,31 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
-# Detailed route, the clock trunk width and filler cells
+# Detailed route, hold repair, the clock trunk width and filler cells
 # The router tapers the clock rule to the default width at every pin that it
-# reaches, and flow/trunk_width.tcl widens those pieces where the spacing
-# allows. The router's database is kept as 5_2_route_drt.odb, so that a change
-# to the widening starts from it. The trunk stamp comes after the router's
-# database, so make reads it once the route has finished.
+# reaches, and flow/trunk_width.tcl widens those pieces, routing the nets
+# beside them again with flow/trunk_reroute.tcl while the clock nets are
+# held. Hold is repaired once more on the extracted routes ahead of the
+# widening, and the design is routed again (flow/route_hold.tcl). The router's database is kept as
+# 5_2_route_drt.odb and the repaired one as 5_2_route_hold.odb, so that a
+# change to either later step starts from its input. The stamps of those
+# steps come after the router's database, so make reads them once the route
+# has finished.
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route.sum $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_drt.odb $(STAMPS)/trunk.sum
+# The flow's run target pipes the log through tee, so the step is judged by
+# its database, which the script writes last.
+$(RESULTS)/5_2_route_hold.odb: $(RESULTS)/5_2_route_drt.odb $(STAMPS)/hold.sum
+	rm -f $@
+	$(ORFS) HOLD_IN=$(abspath $<) HOLD_OUT=$(abspath $@) \
+		RUN_SCRIPT=$(CURDIR)/flow/route_hold.tcl RUN_LOG_NAME_STEM=5_2_route_hold run
+	test -s $@
+	grep "^route_hold" $(WORK)/logs/ihp-sg13g2/yasso_mrc/base/5_2_route_hold.log
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_hold.odb $(STAMPS)/trunk.sum
 	TRUNK_IN=$< TRUNK_OUT=$(RESULTS)/5_2_route.odb \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/trunk_width.tcl > $(WORK)/logs/trunk_width.log
 	grep "^trunk_width" $(WORK)/logs/trunk_width.log

@@ -4,12 +4,14 @@
 # width near every pin that it reaches, so the clock nets above the leaves
 # keep Metal2 pieces of 0.2 um, 1 to 2.3 um long, between the pin's via and
 # the wide wire. Each tapered path with a wire segment is re-encoded here
-# with the net's rule, one path at a time, and is kept only if every shape
-# that it adds keeps the kit's spacing to any other shape on its layer:
-# 0.21 um (Mn.b), or 0.24 um along a parallel run of over 1 um, since the
-# widened piece is wider than 0.39 um (Mn.e). The router's
-# own checker does not see these widths, so the spacing is measured here on
-# the database's shapes, and the kit's deck judges the GDS at sign-off.
+# with the net's rule, one path at a time, and is kept if every shape that
+# it adds keeps the kit's spacing to any other shape on its layer: 0.21 um
+# (Mn.b), or 0.24 um along a parallel run of over 1 um, since the widened
+# piece is wider than 0.39 um (Mn.e). The router's own checker does not see
+# these widths, so the spacing is measured here on the database's shapes.
+# A piece that only another signal net's wire stands in the way of is
+# widened too, and that net is routed again around it by
+# flow/trunk_reroute.tcl.
 
 set in_odb $::env(TRUNK_IN)
 set out_odb $::env(TRUNK_OUT)
@@ -195,8 +197,9 @@ proc wire_boxes {wire} {
 
 # The router's patches, which the path iterator leaves out, placed at the
 # point before them on the layer of that point
-proc patch_boxes {wire} {
+proc patch_boxes {wire {layers ""}} {
   global widen_layers
+  if {$layers eq ""} { set layers $widen_layers }
   set boxes {}
   set layer ""
   set x 0
@@ -211,7 +214,7 @@ proc patch_boxes {wire} {
         set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
       }
       RECT {
-        if {$layer ni $widen_layers} continue
+        if {$layer ni $layers} continue
         lassign [lrange $record 1 4] x1 y1 x2 y2
         lappend boxes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
       }
@@ -255,10 +258,10 @@ proc index_remove {owner boxes} {
 }
 
 # The first shape that a new box comes too close to, or none
-proc touches {a b} {
+proc covers {a b} {
   lassign $a - x1 y1 x2 y2
   lassign $b - a1 b1 a2 b2
-  return [expr {$a1 <= $x2 && $x1 <= $a2 && $b1 <= $y2 && $y1 <= $b2}]
+  return [expr {$x1 <= $a1 && $a2 <= $x2 && $y1 <= $b1 && $b2 <= $y2}]
 }
 
 proc conflict {owner box replaced {joins {}}} {
@@ -272,17 +275,24 @@ proc conflict {owner box replaced {joins {}}} {
       lassign $entry other other_layer a1 b1 a2 b2
       if {$other_layer ne $layer} continue
       if {$other eq $owner && [lrange $entry 1 end] in $replaced} continue
+      if {$::ripping && $other ne $owner && [dict exists $::movable $other] && ![dict exists $::fixed_shapes $entry]} {
+        dict set ::ripped $other 1
+        continue
+      }
       set dx [expr {max(0, $a1 - $x2, $x1 - $a2)}]
       set dy [expr {max(0, $b1 - $y2, $y1 - $b2)}]
       set distance [expr {$dx * $dx + $dy * $dy}]
       # Shapes of the same net that touch merge with the new box, as do those
-      # that a patch joins to it
+      # where a patch fills the whole gap between the two, so that no notch
+      # is left
       if {$other eq $owner && $distance == 0} continue
       if {$distance >= $limit} continue
       if {$other eq $owner} {
+        set gap [list $layer [expr {min(max($x1, $a1), min($x2, $a2))}] [expr {min(max($y1, $b1), min($y2, $b2))}] \
+                     [expr {max(max($x1, $a1), min($x2, $a2))}] [expr {max(max($y1, $b1), min($y2, $b2))}]]
         set joined 0
         foreach join $joins {
-          if {[touches $join $box] && [touches $join [lrange $entry 1 end]]} { set joined 1; break }
+          if {[covers $join $gap]} { set joined 1; break }
         }
         if {$joined} continue
       }
@@ -314,8 +324,21 @@ foreach net [$block getNets] {
   lappend nets [list $net $records $paths]
 }
 
+# Signal nets whose wires may be routed again, clock nets with the rule aside
+set movable [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  set net_rule [$net getNonDefaultRule]
+  if {$net_rule ne "NULL" && [$net_rule getName] eq $rule_name} continue
+  dict set movable [$net getId] 1
+}
+
 # Buckets around every narrow piece of those nets
 set index [dict create]
+set fixed_shapes [dict create]
+set ripping 0
+set ripped [dict create]
+set reroute [dict create]
 set candidates 0
 foreach item $nets {
   lassign $item net records paths
@@ -389,15 +412,17 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     set owner [expr {$net eq "NULL" ? "pin:[$inst getName]" : [$net getId]}]
     foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] { lappend master_boxes [list $owner $box] }
+      foreach box [$mpin getGeometry] { lappend master_boxes [list $owner $box pin] }
     }
   }
   foreach box [$master getObstructions] { lappend master_boxes [list "obs:[$inst getName]" $box] }
   foreach item $master_boxes {
-    lassign $item owner box
+    lassign $item owner box kind
     if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ni $widen_layers} continue
-    index_add $owner [list [[$box getTechLayer] getName] \
-                          {*}[transform_box $orient $origin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    set shape [list [[$box getTechLayer] getName] \
+                   {*}[transform_box $orient $origin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    index_add $owner $shape
+    if {$kind eq "pin"} { dict set fixed_shapes [list $owner {*}$shape] 1 }
   }
 }
 foreach bterm [$block getBTerms] {
@@ -405,7 +430,9 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getName] ni $widen_layers} continue
-      index_add [$net getId] [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set shape [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      index_add [$net getId] $shape
+      dict set fixed_shapes [list [$net getId] {*}$shape] 1
     }
   }
 }
@@ -416,29 +443,23 @@ foreach obstruction [$block getObstructions] {
 }
 
 # One path at a time, kept where its new shapes keep the spacing. A new
-# shape that comes too close to a shape of its own net facing it is joined
-# to it by a patch over the gap, since two pieces of one net too close
-# break the spacing rule as two nets would. Pieces of one net that stop
-# each other alone are then tried together.
+# shape that comes too close to a shape of its own net is joined to it by a
+# patch over the gap, since two pieces of one net too close break the
+# spacing rule as two nets would. Pieces of one net that stop each other
+# alone are then tried together.
 proc gap_patch {box hit} {
-  global tech dbu
+  global spacing tech
   lassign $box layer x1 y1 x2 y2
   lassign [lrange $hit 2 end] a1 b1 a2 b2
+
+  # The patch spans the gap and reaches up to the spacing into both shapes,
+  # so that diagonal pieces and short facing runs join as well
+  set p1 [expr {max(min($x1, $a1), $x1 - $spacing, $a1 - $spacing)}]
+  set q1 [expr {max(min($y1, $b1), $y1 - $spacing, $b1 - $spacing)}]
+  set p2 [expr {min(max($x2, $a2), $x2 + $spacing, $a2 + $spacing)}]
+  set q2 [expr {min(max($y2, $b2), $y2 + $spacing, $b2 + $spacing)}]
   set min_width [[$tech findLayer $layer] getWidth]
-  if {$a1 >= $x2 || $x1 >= $a2} {
-    set gap [expr {$a1 >= $x2 ? [list $x2 $a1] : [list $a2 $x1]}]
-    set run [list [expr {max($y1, $b1)}] [expr {min($y2, $b2)}]]
-    set patch [list [lindex $gap 0] [lindex $run 0] [lindex $gap 1] [lindex $run 1]]
-    if {[lindex $run 1] - [lindex $run 0] < $min_width} { return "" }
-  } elseif {$b1 >= $y2 || $y1 >= $b2} {
-    set gap [expr {$b1 >= $y2 ? [list $y2 $b1] : [list $b2 $y1]}]
-    set run [list [expr {max($x1, $a1)}] [expr {min($x2, $a2)}]]
-    set patch [list [lindex $run 0] [lindex $gap 0] [lindex $run 1] [lindex $gap 1]]
-    if {[lindex $run 1] - [lindex $run 0] < $min_width} { return "" }
-  } else {
-    return ""
-  }
-  lassign $patch p1 q1 p2 q2
+  if {$p2 - $p1 < $min_width || $q2 - $q1 < $min_width} { return "" }
   set x [expr {($p1 + $p2) / 2}]
   set y [expr {($q1 + $q2) / 2}]
   return [list [list PATH [$tech findLayer $layer] ROUTED NULL] [list POINT patch[incr ::patches] $x $y] \
@@ -470,6 +491,7 @@ proc try_paths {net records_name accepted trial_paths} {
     foreach box $current_boxes { if {$box ni $trial} { lappend replaced $box } }
     set joins [patch_boxes_of $patches]
     set hit ""
+    set ::ripped [dict create]
     foreach box $added {
       set hit [conflict $owner $box $replaced $joins]
       if {$hit ne ""} break
@@ -479,6 +501,7 @@ proc try_paths {net records_name accepted trial_paths} {
       foreach box $added { index_add $owner $box }
       set current_boxes $trial
       lappend records {*}$patches
+      foreach other [dict keys $::ripped] { dict set ::reroute $other 1 }
       return ""
     }
     if {[lindex $hit 0] ne $owner} break
@@ -490,17 +513,11 @@ proc try_paths {net records_name accepted trial_paths} {
   return $hit
 }
 
-set widened 0
-set kept 0
-set whole 0
-set patches 0
-set conflicts [dict create]
-foreach item $nets {
-  lassign $item net records paths
-  set owner [$net getId]
-  set accepted {}
-  set stopped {}
+proc widen_net {net records_name accepted_name stopped_name paths} {
+  upvar $records_name records $accepted_name accepted $stopped_name stopped
+  global current_boxes
   set current_boxes [wire_boxes [$net getWire]]
+  set stopped [dict create]
   foreach path $paths {
     set hit [try_paths $net records $accepted [list $path]]
     if {$hit eq ""} { lappend accepted $path } else { dict set stopped $path $hit }
@@ -508,21 +525,237 @@ foreach item $nets {
   if {[dict size $stopped] > 1} {
     if {[try_paths $net records $accepted [dict keys $stopped]] eq ""} {
       lappend accepted {*}[dict keys $stopped]
-      set stopped {}
+      set stopped [dict create]
     }
   }
+  encode [$net getWire] $records $accepted
+}
+
+set patches 0
+set state {}
+foreach item $nets {
+  lassign $item net records paths
+  set accepted {}
+  widen_net $net records accepted stopped $paths
+  lappend state [list $net $records $accepted $stopped]
+}
+set widened_in_place 0
+foreach item $state { incr widened_in_place [llength [lindex $item 2]] }
+
+# Pieces that face another net's wire are widened as well, and that net is
+# routed again around them in a session of its own below
+set ripping 1
+set final_state {}
+foreach item $state {
+  lassign $item net records accepted stopped
+  if {[dict size $stopped]} {
+    widen_net $net records accepted stopped [dict keys $stopped]
+  }
+  lappend final_state [list $net $records $accepted $stopped]
+}
+set ripping 0
+
+# Routing the neighbours again
+# The router moves the clock nets too, tapers them again and reads a widened
+# piece as tapered, so the neighbours are routed from a DEF in a session in
+# which every clock net with the rule is a special net whose shapes are
+# special wires at their true width. Their new wires are then copied into
+# this database by name. From the .odb the router crashes on special nets.
+proc held_shapes {net} {
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  $iterator begin [$net getWire]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $shape]} {
+      set box [$shape cget -shape]
+      set point [$shape cget -point]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        set kind tech
+        if {$via eq "NULL"} {
+          set via [$box getVia]
+          set kind block
+        }
+        lappend shapes [list via $kind [$via getName] [$point getX] [$point getY]]
+      } else {
+        lappend shapes [list box [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [patch_boxes [$net getWire] [lmap layer [$::tech getLayers] {$layer getName}]] {
+    lappend shapes [list box {*}$box]
+  }
+  return [lsort -unique $shapes]
+}
+
+proc write_held {work} {
+  global block rule_name reroute
+  set held [open $work/held.tcl w]
+  set count 0
+  foreach net [$block getNets] {
+    set net_rule [$net getNonDefaultRule]
+    if {$net_rule eq "NULL" || [$net_rule getName] ne $rule_name || [$net getWire] eq "NULL"} continue
+    puts $held [list lappend held [$net getName] [held_shapes $net]]
+    incr count
+  }
+  puts $held [list set reroute [lmap id [dict keys $reroute] {[odb::dbNet_getNet $block $id] getName}]]
+  close $held
+  return $count
+}
+
+# Markers of the router's last report, as {nets layer x1 y1 x2 y2}
+proc route_neighbours {work iterations} {
+  global dbu
+  set ::env(REROUTE_DIR) $work
+  set ::env(REROUTE_ITERATIONS) $iterations
+  exec openroad -exit -no_init -threads [ord::thread_count] [file join $::script_dir trunk_reroute.tcl] \
+    >& $work/reroute.log
+  foreach line [split [exec grep "^trunk_reroute" $work/reroute.log] \n] { puts $line }
+  set markers {}
+  regexp {trunk_reroute: (\d+) violations} [exec grep "violations after routing" $work/reroute.log] - count
+  if {![file exists $work/reroute_drc.rpt]} {
+    if {$count} { error "trunk_width: $count violations and no router report" }
+    return {}
+  }
+  set report [open $work/reroute_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[regexp {srcs: (.*)} $line - sources]} {
+      set nets [lmap source [split [string trim $sources]] {string range $source [string first : $source]+1 end}]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line - x1 y1 x2 y2 layer]} {
+      lappend markers [list $nets $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
+    }
+  }
+  close $report
+  return $markers
+}
+set script_dir [file dirname [info script]]
+
+set rerouted 0
+if {[dict size $reroute]} {
+  set work [file rootname $out_odb]_reroute
+  file mkdir $work
+  write_def $work/widened.def
+  write_guides $work/widened.guide
+  set held_count [write_held $work]
+  puts "trunk_width: [dict size $reroute] nets to be routed again, $held_count clock nets held as special wires"
+  set markers [route_neighbours $work 10]
+
+  # A neighbour that can't leave the space, mostly a via on its own pin,
+  # puts the clock net beside it back to the pieces widened in place, and
+  # the router runs again
+  if {[llength $markers]} {
+    set narrowed 0
+    set again {}
+    foreach item $final_state {
+      lassign $item net records accepted stopped
+      set name [$net getName]
+      set marked 0
+      foreach marker $markers {
+        if {$name in [lindex $marker 0]} { set marked 1 }
+      }
+      if {$marked} {
+        lassign [lsearch -inline -exact -index 0 $state $net] - records in_place stopped
+        foreach path $accepted {
+          if {$path ni $in_place} {
+            dict set stopped $path [list router Metal2]
+            incr narrowed
+          }
+        }
+        set accepted $in_place
+        encode [$net getWire] $records $accepted
+      }
+      lappend again [list $net $records $accepted $stopped]
+    }
+    set final_state $again
+    puts "trunk_width: [llength $markers] router markers, $narrowed clock pieces kept at the default width beside them"
+    write_held $work
+    set markers [route_neighbours $work 20]
+  }
+
+  # With markers left, the neighbours keep their old wires and only the
+  # pieces widened in place stay
+  if {[llength $markers]} {
+    puts "trunk_width: [llength $markers] router markers left, neighbours keep their wires"
+    foreach item $state {
+      lassign $item net records accepted stopped
+      encode [$net getWire] $records $accepted
+    }
+    set final_state $state
+    set routed_file ""
+  } else {
+    set routed_file $work/routed.tcl
+  }
+  # New wires, copied by name
+  set routed {}
+  if {$routed_file ne ""} { source $routed_file }
+  foreach {name records} $routed {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $::movable [$net getId]] == 0} {
+      error "trunk_width: routed net $name is not one that may move"
+    }
+    set resolved {}
+    foreach record $records {
+      set kind [lindex $record 0]
+      switch -- $kind {
+        PATH - JUNCTION - SHORT - VWIRE {
+          set layer [$tech findLayer [lindex $record end-2]]
+          set path_rule [lindex $record end]
+          if {$path_rule ne "NULL"} {
+            set path_rule [[$block findNonDefaultRule $path_rule] getLayerRule $layer]
+          }
+          lappend resolved [list {*}[lrange $record 0 end-3] $layer [lindex $record end-1] $path_rule]
+        }
+        VIA {
+          set via [$block findVia [lindex $record 2]]
+          if {$via eq "NULL"} { error "trunk_width: no via [lindex $record 2] for $name" }
+          lappend resolved [list VIA [lindex $record 1] $via]
+        }
+        TECH_VIA {
+          set via [$tech findVia [lindex $record 2]]
+          if {$via eq "NULL"} { error "trunk_width: no via [lindex $record 2] for $name" }
+          lappend resolved [list TECH_VIA [lindex $record 1] $via]
+        }
+        ITERM {
+          lassign $record - inst_name mterm_name
+          lappend resolved [list ITERM [[$block findInst $inst_name] findITerm $mterm_name]]
+        }
+        BTERM { lappend resolved [list BTERM [$block findBTerm [lindex $record 1]]] }
+        default { lappend resolved $record }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { set wire [odb::dbWire_create $net] }
+    encode $wire $resolved {}
+    incr rerouted
+  }
+  puts "trunk_width: $rerouted nets routed again and copied back"
+}
+
+set widened 0
+set kept 0
+set whole 0
+set conflicts [dict create]
+foreach item $final_state {
+  lassign $item net records accepted stopped
+  set owner [$net getId]
   incr widened [llength $accepted]
   incr kept [dict size $stopped]
   dict for {path hit} $stopped {
     set other [lindex $hit 0]
     set kind [expr {[string is integer $other] ? ($other == $owner ? "own" : "net") : [lindex [split $other :] 0]}]
+    if {$kind eq "net"} {
+      set other_net [odb::dbNet_getNet $block $other]
+      set kind "[string tolower [$other_net getSigType]] [$other_net getName]"
+    }
     dict incr conflicts "[lindex $hit 1] $kind"
   }
-  encode [$net getWire] $records $accepted
   if {![dict size $stopped]} { incr whole }
 }
 
 puts "trunk_width: [llength $nets] clock nets with tapered pieces, $candidates tapered paths with wire segments"
-puts "trunk_width: $widened paths widened, $kept kept at the default width, $whole nets widened over every piece, $patches patches tried"
+puts "trunk_width: $widened paths widened ([expr {$widened - $widened_in_place}] beside nets to be routed again), $kept kept at the default width, $whole nets widened over every piece, $patches patches tried"
 dict for {reason count} $conflicts { puts "trunk_width: kept for $reason: $count" }
+
 write_db $out_odb
