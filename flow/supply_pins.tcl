@@ -22,14 +22,13 @@ set grid [$tech getManufacturingGrid]
 # on both sides like the ring's corners.
 set opening_space [expr {5 * $dbu}]
 
-proc tap_positions {net_name} {
-  global core grid
-  set share [expr {$net_name eq "VDD" ? 0.25 : 0.75}]
-  set positions {}
+# Tap centres of each rail
+set tap_positions [dict create]
+foreach net_name {VDD VSS} share {0.25 0.75} {
   for {set tap 0} {$tap < 5} {incr tap} {
-    lappend positions [expr {round(([$core xMin] + ($tap + $share) * [$core dx] / 5.0) / $grid) * $grid}]
+    dict lappend tap_positions $net_name \
+      [expr {round(([$core xMin] + ($tap + $share) * [$core dx] / 5.0) / $grid) * $grid}]
   }
-  return $positions
 }
 
 # Ring straps outside the core on the north and south
@@ -85,7 +84,7 @@ foreach edge {north south} {
   lassign [dict get $straps $outer $edge] swire strap y0 y1
   set pieces [list [list [$strap xMin] [$strap xMax]]]
   set openings {}
-  foreach x [tap_positions $inner] {
+  foreach x [dict get $tap_positions $inner] {
     set left [expr {$x - $tap_width / 2 - $opening_space}]
     set right [expr {$x + $tap_width / 2 + $opening_space}]
     lappend openings [list $left $right]
@@ -139,7 +138,7 @@ foreach edge {north south} {
   # Taps run out to the die edge, the inner rail's through the openings
   foreach net_name [list $inner $outer] {
     lassign [dict get $straps $net_name $edge] tap_swire - strap_y0 strap_y1
-    foreach x [tap_positions $net_name] {
+    foreach x [dict get $tap_positions $net_name] {
       set x0 [expr {$x - $tap_width / 2}]
       set x1 [expr {$x + $tap_width / 2}]
       if {$edge eq "north"} {
@@ -169,7 +168,7 @@ foreach net_name {VDD VSS} {
       set y0 [$die yMin]
       set y1 $strap_y1
     }
-    foreach x [tap_positions $net_name] {
+    foreach x [dict get $tap_positions $net_name] {
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $top_layer [expr {$x - $tap_width / 2}] $y0 [expr {$x + $tap_width / 2}] $y1
       $pin setPlacementStatus FIRM
