@@ -83,6 +83,15 @@ proc decode {wire} {
 proc encode {wire records widen} {
   global layer_rules
   set ids [dict create]
+  set points [dict create]
+  set at {}
+  foreach record $records {
+    switch -- [lindex $record 0] {
+      POINT - POINT_EXT { set at [lrange $record 2 3]; dict set points [lindex $record 1] $at }
+      VIA - TECH_VIA { dict set points [lindex $record 1] $at }
+      JUNCTION - SHORT - VWIRE { if {[dict exists $points [lindex $record 1]]} { set at [dict get $points [lindex $record 1]] } }
+    }
+  }
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
   set index 0
@@ -114,7 +123,17 @@ proc encode {wire records widen} {
         set id [dict get $ids $id]
         if {$path_rule eq "NULL"} { $encoder newPathVirtualWire $id $layer $type } else { $encoder newPathVirtualWire $id $layer $type $path_rule }
       }
-      POINT { lassign $record - old x y; dict set ids $old [$encoder addPoint $x $y] }
+      POINT {
+        # A path from a junction starts at the junction's point, which the
+        # decoder also returns as a point of its own
+        lassign $record - old x y
+        if {$index > 0 && [lindex $records $index-1 0] eq "JUNCTION" && [dict exists $points [lindex $records $index-1 1]]
+            && [dict get $points [lindex $records $index-1 1]] eq [list $x $y]} {
+          dict set ids $old [dict get $ids [lindex $records $index-1 1]]
+        } else {
+          dict set ids $old [$encoder addPoint $x $y]
+        }
+      }
       POINT_EXT { lassign $record - old x y ext; dict set ids $old [$encoder addPoint $x $y $ext] }
       VIA { lassign $record - old via; dict set ids $old [$encoder addVia $via] }
       TECH_VIA { lassign $record - old via; dict set ids $old [$encoder addTechVia $via] }
@@ -127,9 +146,14 @@ proc encode {wire records widen} {
   $encoder end
 }
 
+# Raw wire data without the properties that an extraction leaves in the
+# wire, which draw nothing and which the encoder does not write
 proc raw {wire} {
   set raw {}
-  for {set i 0} {$i < [$wire length]} {incr i} { lappend raw [$wire getOpcode $i] [$wire getData $i] }
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    if {([$wire getOpcode $i] & 31) == 12} continue
+    lappend raw [$wire getOpcode $i] [$wire getData $i]
+  }
   return $raw
 }
 
