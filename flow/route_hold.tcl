@@ -89,6 +89,12 @@ if {$violations || $antennas || ![design_is_routed -verbose]} {
   error "route_hold: $violations router violations and $antennas antenna nets after the repair"
 }
 
+# The extraction rewrites the wires of every net it reads, which the
+# router then takes for non-orthogonal wires (DRT-1010) when the trunk
+# stage routes neighbours again. The database is therefore written ahead
+# of it, and takes its final name last.
+write_db $::env(HOLD_OUT).routed
+
 # Hold as routed, on a fresh extraction
 set spefs [write_corner_spefs $::env(REPORTS_DIR)/route_hold_routed $::env(CORNERS)]
 dict for {corner file} $spefs {
@@ -97,4 +103,4 @@ dict for {corner file} $spefs {
 foreach corner $::env(CORNERS) {
   puts [format "route_hold routed, %s: hold %.3f ns" $corner [sta::worst_slack -scene $corner -min]]
 }
-write_db $::env(HOLD_OUT)
+file rename -force $::env(HOLD_OUT).routed $::env(HOLD_OUT)
