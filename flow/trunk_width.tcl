@@ -757,6 +757,64 @@ if {[dict size $reroute]} {
   puts "trunk_width: $rerouted nets routed again and copied back"
 }
 
+# Notches
+# A gap under the spacing between two shapes of one net that no single
+# shape of the net covers reads as a spacing fault in the kit's deck and in
+# the router's checker. A widened net with such a gap that its routed wire
+# did not have goes back to its routed wire.
+proc notches {wire} {
+  global plain_spacing
+  set boxes [wire_boxes $wire]
+  set found {}
+  set limit [expr {$plain_spacing * $plain_spacing}]
+  set count [llength $boxes]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] layer x1 y1 x2 y2
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $boxes $j] other a1 b1 a2 b2
+      if {$other ne $layer} continue
+      set dx [expr {max(0, $a1 - $x2, $x1 - $a2)}]
+      set dy [expr {max(0, $b1 - $y2, $y1 - $b2)}]
+      if {$dx == 0 && $dy == 0} continue
+      if {$dx * $dx + $dy * $dy >= $limit} continue
+      set gap [list $layer [expr {min(max($x1, $a1), min($x2, $a2))}] [expr {min(max($y1, $b1), min($y2, $b2))}] \
+                   [expr {max(max($x1, $a1), min($x2, $a2))}] [expr {max(max($y1, $b1), min($y2, $b2))}]]
+      set covered 0
+      foreach box $boxes {
+        if {[covers $box $gap]} { set covered 1; break }
+      }
+      if {!$covered} { lappend found $gap }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set routed_records [dict create]
+foreach item $nets {
+  dict set routed_records [[lindex $item 0] getId] [lindex $item 1]
+}
+set reverted {}
+foreach item $final_state {
+  lassign $item net records accepted stopped
+  if {![llength $accepted]} continue
+  set wire [$net getWire]
+  set widened_notches [notches $wire]
+  if {![llength $widened_notches]} continue
+  set widened_wire [decode $wire]
+  encode $wire [dict get $routed_records [$net getId]] {}
+  set routed_notches [notches $wire]
+  set added 0
+  foreach gap $widened_notches {
+    if {$gap ni $routed_notches} { incr added }
+  }
+  if {$added} {
+    lappend reverted [$net getName]
+  } else {
+    encode $wire $widened_wire {}
+  }
+}
+puts "trunk_width: [llength $reverted] nets back to their routed wire for a gap under the spacing: [join $reverted {, }]"
+
 set widened 0
 set kept 0
 set whole 0
