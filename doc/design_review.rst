@@ -244,8 +244,16 @@ found.
        kit's spacing holds and joins close pieces of one net by a patch.
        Widening every piece broke ``M2.b`` 89 times, since the router's
        checker can't see these widths (run record r11). On r12,
-       54 of 813 nets keep a narrow piece that faces a neighbour within the
-       spacing. Left open after three attempts.
+       54 of 813 nets kept a narrow piece that faces a neighbour within the
+       spacing. Where only another signal net's wire or via stands in the
+       way, the piece is now widened as well and that net is routed again
+       (``flow/trunk_reroute.tcl``) while every clock net with the rule is
+       held as special wiring at its true width (run record r13).
+       On r13, 807 of 813 nets pass. Six keep a narrow
+       piece beside a neighbour's via or wire at its own pin (three), a VSS
+       via pad (one) or a piece of their own net (one), or were put back to
+       the routed wire for a gap under the spacing (one). Left open after
+       four attempts.
      - ``make check-trunk``, the kit's deck at sign-off
      - open
    * - F5
@@ -282,8 +290,8 @@ found.
      - medium
      - ``make macro-hold`` is reported in every run record and every group
        must stay at or above zero.
-     - ``make macro-hold``, r12: ``A_ADDR`` +0.031 ns slow, +0.001 ns fast
-       (r09: +0.061 and +0.016 ns)
+     - ``make macro-hold``, r13: ``A_ADDR`` +0.314 ns slow, +0.088 ns fast,
+       ``A_BIST_ADDR`` +0.048 ns fast (r12: ``A_ADDR`` +0.031 and +0.001 ns)
      - passes
    * - F9
      - The current-density check reads each cut's LEF figure per cut, and a
@@ -307,6 +315,86 @@ found.
      - ``make check-clock``; with the aim lowered to 0.25 ns, r12 reads
        0.526 ns and 0.292 to 0.364 ns at slow (r09: 0.674 ns and 0.411 to
        0.500 ns)
+     - closed
+
+Hand-off review of release 1.0
+------------------------------
+
+Release 1.0 (run r12) was rebuilt from a fresh clone and its records,
+scripts, views and notes were read as a chip team would before tape-in.
+That gave F11 to F13 and brought F4 up to date. F11 falls short of the
+specification as written, like F4, and F12 and F13 weaken the hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F11
+     - The VSS pins sat on the inner ring strap, which the VDD ring
+       enclosed on TopMetal2 and TopMetal1, so a chip wire on TopMetal2
+       could not reach them. The chip's VSS had to drop to TopMetal1 under
+       the VDD strap and rise through TopVia2, at one pin through a window
+       of about 12 um, which put the block's whole return current through
+       the thinner layer and single via arrays.
+     - high
+     - The two rails' taps alternate along each edge and every pin runs
+       from the die edge across its strap (``flow/supply_pins.tcl``). The
+       outer VDD strap is opened 30 um wide at each VSS tap, keeping the
+       5 um of TM2.bR, and VDD crosses on a TopMetal1 bridge joined by two
+       5 x 5 TopVia2 arrays a side. Sign-off's sources sit at the new pin
+       centres.
+     - ``make check-floorplan`` (``supply_reach``, which fails on a VSS pin
+       cut back off the edge); sign-off ``ir`` and ``drc``;
+       ``make check-current``, which reports each opening. On r13 sign-off
+       reads 0.55% and 0.60% of drop, and the ten bridges carry 1.0 to
+       3.3 mA at 1.25 times the workload's current, 0.052 of the allowed
+       density at most, their cuts 0.031
+     - closed
+   * - F12
+     - On r12 the hold repairs after the tree and at global route left
+       every ``A_ADDR`` pin at 0.08 ns or more on their estimates, but
+       sign-off read ``g_bank[0]`` ``A_ADDR[8]`` at +0.001 ns at fast, with
+       11 address pins under the flow's margin (r09: +0.016 ns, 34 pins).
+       At fast the global-route estimates read the wires about 1.9 times as
+       resistive and 1.25 times as capacitive as the extraction, and the
+       channel-0 address registers sit on longer clock branches than their
+       macro pair, so the estimates showed up to 0.1 ns more hold there
+       than the routed layout has. No repair ran after routing.
+     - medium
+     - Hold is repaired once more to the same margin on the extracted
+       detailed routes, and the design is routed again
+       (``flow/route_hold.tcl``, its own make step ahead of the trunk
+       widening). On r12's router database the repair alone took the worst
+       ``A_ADDR`` pin to +0.082 ns at fast, with setup unchanged.
+     - ``make macro-hold`` in every run record; the ``route_hold routed``
+       line of the route log. On r13 the repair added 30
+       delay cells, and once routed again ``A_ADDR`` is +0.088 ns at fast
+       (``make macro-hold``), but ``A_BIST_ADDR`` is +0.048 ns, under the
+       margin, because the full reroute moves the paths that the repair
+       timed
+     - open
+   * - F13
+     - The integration notes said that the timing models carried the SDC's
+       ``sg13g2_buf_4`` on every input, clock pins included, and that its
+       effect was not measured. ``flow/views.tcl`` had taken it out, so
+       the r12 models had no driver and every data pin saw an ideal edge.
+       Written with the driver, ``clk_core`` to ``res_valid`` reads 56 ps
+       later at slow, which a chip would take as hold margin at its
+       receivers, and the setup arcs read up to 37 ps smaller.
+     - medium
+     - The script keeps the driving cell out, so the clock pins are an
+       ideal edge, and states the data inputs' transition: setup at 45, 30
+       and 20 ps (slow, typ, fast), which covers ``sg13g2_buf_4`` at every
+       data pin, and hold at an ideal edge. The integration notes give
+       both and the measured effect of the driving cell.
+     - ``make views`` and its read-back checks; each corner written with
+       and without the driving cell in sessions of its own on r12
      - closed
 
 Mutant survivors

@@ -6,9 +6,10 @@ the die edge. Sixteen SRAM strips stand in two rows, with a 325 um spine
 between them, four channels and a 60 um middle gap. The grid and the clock
 trunk are both built around that floorplan. This note gives what a chip
 integrator needs from them. Every figure names the run that measured it.
-Run r12 is the signed-off layout that the hand-off views are built from.
-The grid has not changed since r05, so its shapes are the same in every run
-named here.
+Run r13 is the signed-off layout of release 1.1 that the hand-off views are
+built from. The grid has not changed since r05 apart from the ring
+openings and supply pins of r13, so its other shapes are the same in every
+run named here.
 
 Power grid
 ----------
@@ -47,11 +48,12 @@ The widths come from three constraints.
   TopMetal1 stripes scales with 1 / (N x w). Our estimate for 27 stripes of
   3.7 um per rail (N x w = 99.9 um) is 7.8 mV at the peak workload, against
   a budget of 1.6% (19.2 mV). Sign-off measured 6.96 mV (0.58%) on VDD and
-  7.12 mV (0.59%) on VSS at 191.0 mW on r12.
+  7.12 mV (0.59%) on VSS at 191.0 mW on r12, and 6.57 mV (0.55%) and
+  7.25 mV (0.60%) on r13 with the supply pins of release 1.1.
 * Current density. Every wire and cut is held to 70% of 60% of the
   technology LEF's DC limit at 1.25 times the workload's current. A 3.7 um
   TopMetal1 stripe then carries 23 mA and a 10 um tap 67 mA, about twice
-  the even share. ``make check-current`` on r12 gives a worst of 0.924 of
+  the even share. ``make check-current`` on r13 gives a worst of 0.926 of
   the allowed density, on a Metal1 rail under the channel-3 register
   tree's buffers (x = 2233.55, y = 669.06 um), the only item above 0.9.
   These figures rest on typical power and on the SRAM abstract's supply
@@ -156,9 +158,11 @@ router tapers the rule to the minimum width, mostly on a Metal2 piece of 1
 to 2.3 um between the pin's via and the wide wire. A stage after the
 detailed route widens those pieces wherever the kit's spacing allows (0.21
 um, 0.24 um along a parallel run over 1 um) and fills the gap to a close
-piece of the same net. In r12, 759 of the 813 nets above the leaves are
-double width over their whole length, and 54 keep a narrow piece that
-faces a neighbour on the next track (``make check-trunk``). This is open.
+piece of the same net. Where only another signal net stands in the way, the piece is widened
+anyway and that net is routed again while the clock nets are held. In
+r13, 807 of the 813 nets above the leaves are double width over their
+whole length, and 6 keep a narrow piece (``make check-trunk``, run record
+r13). This is open.
 
 The trunk and leaves hold 1,336 ``sg13g2_buf_16``, 141 clock gates
 (``sg13g2_slgcp_1``) and 161 delay cells for balancing. ``clk_reg`` has its
@@ -172,7 +176,7 @@ derates on sign-off's SPEFs, which scale the capacitance by 1.12 at slow and
 0.88 at fast. Its own nominal extraction read r07's slow skew 0.2 ns low
 (design review F10), so it no longer has one. The targets are insertion at
 most 3.0 ns and skew within 0.6 ns over every sink, the 32 macro clock pins
-included. These are the figures of r12.
+included. These are the figures of r13.
 
 .. list-table::
    :header-rows: 1
@@ -182,20 +186,20 @@ included. These are the figures of r12.
      - Skew over 5,155 sinks
      - Mean register arrival
    * - slow
-     - 2.267 ns
-     - 0.526 ns
-     - 2.105 ns
+     - 2.247 ns
+     - 0.510 ns
+     - 2.095 ns
    * - typ
-     - 1.494 ns
-     - 0.347 ns
-     - 1.386 ns
+     - 1.482 ns
+     - 0.341 ns
+     - 1.376 ns
    * - fast
-     - 1.043 ns
-     - 0.244 ns
-     - 0.972 ns
+     - 1.035 ns
+     - 0.242 ns
+     - 0.963 ns
 
-On ``clk_reg`` the insertion is 0.465, 0.300 and 0.209 ns and the skew
-0.044, 0.030 and 0.021 ns at slow, typ and fast.
+On ``clk_reg`` the insertion is 0.461, 0.297 and 0.206 ns and the skew
+0.040, 0.027 and 0.019 ns at slow, typ and fast.
 
 The port budgets count from the mean register arrival in the last column,
 which sign-off reads too. The Liberty models carry the clock's insertion in
@@ -214,15 +218,19 @@ the flow's scaled estimates, and routing adds about 0.05 ns.
    :header-rows: 1
 
    * - Corner
+     - r13
      - r12
      - r09 (aim 0.38 ns)
    * - slow
+     - 0.287 to 0.358 ns early
      - 0.292 to 0.364 ns early
      - 0.411 to 0.500 ns early (over target)
    * - fast
+     - 0.151 to 0.170 ns early
      - 0.164 to 0.173 ns early
      - 0.191 to 0.257 ns early
 
 The earlier macro clocks of r09 set its slow skew of 0.674 ns. With the
-lower aim, the hold at the macro address pins has less room, +0.001 ns at
-fast on r12 (``make macro-hold``).
+lower aim, the hold at the macro address pins has less room. It was
++0.001 ns at fast on r12, and is +0.088 ns on r13, where hold is repaired
+once more on the extracted routes (``make macro-hold``).

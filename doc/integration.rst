@@ -7,8 +7,10 @@ edge, the replicator on the east edge, the register port, clocks and resets
 on the north edge and the test pins on the south edge. The supply enters at
 ten TopMetal2 pins per rail along the north and south edges. This note
 gives what a chip team needs to place, connect, time and test the block.
-The figures come from run r12, the signed-off layout that the views are
-built from. The grid and the clock tree are
+The views of release 1.1 are built from run r13. The port budgets, port
+hold margins and scan chain lengths below were measured on r12 and were not
+measured again on r13, whose tree, ports and chains are built by the same
+scripts; the SDC views of release 1.1 carry r13's own resolved budgets. The grid and the clock tree are
 described in Yasso-MRC power grid and clock trunks, and the behaviour at
 the ports in Yasso-MRC interface.
 
@@ -359,7 +361,7 @@ target, and the check logs stay in ``build/views/checks``.
        left out as in ``yasso_mrc.v``
      - all
    * - ``yasso_mrc_timing.v``
-     - Netlist for timing with the SPEFs, with the 265 antenna diodes
+     - Netlist for timing with the SPEFs, with the 691 antenna diodes
      - all
    * - ``yasso_mrc_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing models of the block, each written with its corner's cells,
@@ -423,67 +425,79 @@ every clock arc about 57 ps later at slow, 49 ps at typical and 38 ps at
 fast. Clock-to-output and hold then grow by that amount and setup shrinks
 by it.
 
-The driving cell's effect was measured on r12 by writing each corner with
-the func SDC as is and without ``set_driving_cell``, each in a session of
-its own. The table gives the model without it and, in brackets, the change
-with it, in ps. Clock-to-output is at 23.4 fF, and each figure is the
-larger of rise and fall. Data inputs had an ideal edge in both models.
+The driving cell's effect was measured on r13 by writing each corner once
+more with the func SDC as is, and once with an ideal edge at every input,
+each in a session of its own. The table gives the model as handed off and,
+in brackets, the change with the driving cell and the change that the
+stated transition makes against an ideal edge, in ps. Clock-to-output is
+at 23.4 fF, and each figure is the larger of rise and fall.
 
 .. list-table::
    :header-rows: 1
 
-   * - Arc (r12)
+   * - Arc (r13)
      - slow
      - typ
      - fast
    * - ``clk_core`` to ``res_valid``
-     - 2921 (+56)
-     - 1888 (+33)
-     - 1304 (+20)
+     - 2874 (+56, 0)
+     - 1861 (+33, 0)
+     - 1288 (+20, 0)
    * - ``clk_core`` to ``res_match[0]``
-     - 2604 (+56)
-     - 1709 (+33)
-     - 1192 (+20)
+     - 2576 (+56, 0)
+     - 1690 (+33, 0)
+     - 1179 (+20, 0)
    * - ``clk_reg`` to ``reg_ack``
-     - 1050 (+57)
-     - 666 (+34)
-     - 448 (+20)
+     - 1051 (+57, 0)
+     - 666 (+34, 0)
+     - 449 (+20, 0)
    * - ``clk_reg`` to ``reg_rdata[0]``
-     - 1171 (+57)
-     - 726 (+34)
-     - 478 (+20)
-   * - ``hdr_data[0]`` setup / hold
-     - -994 (-35) / 1124 (+30)
-     - -700 (-20) / 780 (+19)
-     - -531 (-12) / 567 (+12)
-   * - ``reg_wdata[31]`` setup / hold
-     - 762 (-31) / -569 (+36)
-     - 422 (-20) / -317 (+22)
-     - 247 (-13) / -172 (+14)
-   * - ``scan_in[0]`` setup / hold
-     - -871 (-34) / 981 (+34)
-     - -636 (-20) / 703 (+18)
-     - -495 (-12) / 534 (+12)
+     - 1197 (+57, 0)
+     - 740 (+34, 0)
+     - 486 (+20, 0)
+   * - ``hdr_data[0]`` setup
+     - -964 (-60, +25)
+     - -681 (-37, +17)
+     - -520 (-22, +10)
+   * - ``hdr_data[0]`` hold
+     - 1118 (+30, 0)
+     - 777 (+19, 0)
+     - 567 (+12, 0)
+   * - ``reg_wdata[31]`` setup
+     - 829 (-55, +24)
+     - 458 (-33, +13)
+     - 267 (-19, +7)
+   * - ``reg_wdata[31]`` hold
+     - -608 (+36, 0)
+     - -340 (+22, 0)
+     - -185 (+14, 0)
+   * - ``scan_in[0]`` setup
+     - -841 (-59, +25)
+     - -617 (-37, +17)
+     - -485 (-22, +10)
+   * - ``scan_in[0]`` hold
+     - 975 (+34, 0)
+     - 700 (+18, 0)
+     - 533 (+12, 0)
 
 With the driving cell every output would read 56 ps late at slow, which a
 chip would take as hold margin that is not there, and the setup arcs would
-be up to 37 ps too small. ``test_mode``, ``scan_en`` and ``mbist_en`` have
+be up to 60 ps too small. ``test_mode``, ``scan_en`` and ``mbist_en`` have
 no arcs, because the func SDC holds them by case analysis.
 
 What is estimated or open
 -------------------------
 
-These items come from run r12.
+These items come from run r13.
 
-* Hold at the SRAM address pins is +0.001 ns at the fast corner, the
-  block's worst hold. It is met, with no margin beyond sign-off's 5% OCV
-  and 0.05 ns uncertainty.
-* The clock trunk rule is not kept on 54 of the 813 nets above the leaves,
-  each on a Metal2 piece near a buffer pin that faces a neighbour within
-  the kit's spacing.
+* Hold at the SRAM BIST address pins is +0.048 ns at the fast corner, the
+  block's worst hold, under the flow's 0.08 ns margin. The address pins
+  keep it (+0.088 ns).
+* The clock trunk rule is not kept on 6 of the 813 nets above the leaves,
+  each on a Metal2 piece near a buffer pin.
 * IR drop and current density rest on the SRAM's LEF abstract and on the
   typical corner's power, so they are estimates inside the macros. One
-  Metal1 rail is at 0.924 of the allowed current density.
+  Metal1 rail is at 0.926 of the allowed current density.
 * The timing models give setup and hold at one stated transition per
   corner and take the clock pins as an ideal edge (see Timing models).
 * The LEF gives no metal area inside the block for the antenna check at

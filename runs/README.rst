@@ -138,3 +138,13 @@ the run did not reach that stage. Each run has a record beside this file.
      - 0 (kit deck)
      - 766,493
      - 38,301 without fill
+   * - r13 release 1.1, supply pins at the die edge, hold step, trunk neighbours routed again
+     - 0ac22dc / 0962ca2
+     - GDS, full sign-off with the release bars: SIGNOFF PASS
+     - +0.020 sign-off (func, slow)
+     - 0
+     - +0.048 sign-off (fast)
+     - 0
+     - 0 (kit deck)
+     - 769,346
+     - 38,776 without fill
