@@ -17,7 +17,8 @@ signoff/yasso_mrc.toml --release` with SIGNOFF PASS (30 checks passed; not
 applicable: frozen, rebuilt, levels and faults, which this block has none
 of). The RTL is
 that of commit 0ac22dc, unchanged since release 1.0, and the flow that of
-commit 0962ca2. Release 1.1 is commit RELEASE_COMMIT, tagged `release-1.1`.
+commit 0962ca2. Release 1.1 is commit 2ae51db, tagged `release-1.1`; later commits change
+only the README and run records.
 Release 1.0 (run r12, commit a487c0d) stays tagged as `release-1.0`.
 
 What changed from 1.0, and why:
