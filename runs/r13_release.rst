@@ -129,7 +129,8 @@ and its bad case passed except ``check-trunk``, which is open::
 
 ``check-floorplan-bad`` now also cuts one VSS pin back off the die edge and
 must fail on ``supply_reach``, which it did. CI passed from a clean clone
-with an empty HOME at commit 8afd963 (6 passed, 0 failed).
+with an empty HOME at commits 8afd963 and 26a7cad (6 passed, 0 failed,
+about 10 minutes on 4 cores).
 
 ========================== ====================== ======================
 Figure                     r12 (release 1.0)      r13 (release 1.1)
