@@ -106,7 +106,7 @@ chip wire on TopMetal2 meets it straight across the edge.
 
 A VSS pin has to pass the outer VDD strap on its way in. The strap is
 therefore opened 30 um wide at each VSS tap, which keeps the 5 um of
-TM2.bR on both sides of the 20 um VSS lead, and VDD is carried across the
+TM2.bR on both sides of the 20 um VSS tap, and VDD is carried across the
 opening by a TopMetal1 bridge of the strap's width. The bridge reaches
 20 um under the strap on each side and joins it there through two
 TopVia2 arrays of 5 x 5 cuts, the same arrays as at the ring's corners.
