@@ -18,7 +18,7 @@ applicable: frozen, rebuilt, levels and faults, which this block has none
 of). The RTL is
 that of commit 0ac22dc, unchanged since release 1.0, and the flow that of
 commit 0962ca2. Release 1.1 is commit 2ae51db, tagged `release-1.1`; later commits change
-only the README and run records.
+only documents and run records.
 Release 1.0 (run r12, commit a487c0d) stays tagged as `release-1.0`.
 
 What changed from 1.0, and why:
