@@ -7,9 +7,8 @@ export FLOW_HOME
 
 WORK := build/flow
 RESULTS := $(WORK)/results/ihp-sg13g2/yasso_mrc/base
-# The signed-off database. The flow's own layout meets timing since r09, so
-# the ECO stage (make eco) is kept for misses left after routing and is not
-# part of the sign-off chain.
+# The signed-off database: the flow's own, whose post-route repair is the
+# last step that changes a wire or a cell (flow/route_repair.tcl)
 SIGNED_RESULTS ?= $(RESULTS)
 STAMPS := $(WORK)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -43,8 +42,9 @@ PLACE_INPUTS := flow/pre_place.tcl flow/capture.tcl flow/input_registers.tcl flo
 	flow/resize_start.tcl flow/resize_end.tcl flow/place_check.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/post_cts.tcl $(or $(SDC_FILE),constraints/yasso_mrc.sdc)
 GRT_INPUTS := flow/fastroute.tcl flow/route_rules.tcl
-HOLD_INPUTS := flow/route_hold.tcl flow/extract.tcl flow/set_rc.tcl $(or $(SDC_FILE),constraints/yasso_mrc.sdc)
-TRUNK_INPUTS := flow/trunk_width.tcl flow/trunk_reroute.tcl
+TRUNK_INPUTS := flow/trunk_width.tcl flow/patch_route.tcl flow/wires.tcl
+REPAIR_INPUTS := flow/route_repair.tcl flow/route_repair_round.tcl flow/patch_route.tcl flow/wires.tcl \
+	flow/corner_spefs.tcl flow/extract.tcl flow/set_rc.tcl flow/fastroute.tcl $(or $(SDC_FILE),constraints/yasso_mrc.sdc)
 
 define content_stamp
 $(STAMPS)/$(1).sum: FORCE
@@ -58,8 +58,8 @@ $(eval $(call content_stamp,place,$(PLACE_INPUTS),Clock tree))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),Global route))
 $(eval $(call content_stamp,grt,$(GRT_INPUTS),Detailed route))
 $(eval $(call content_stamp,route,,Finishing))
-$(eval $(call content_stamp,hold,$(HOLD_INPUTS),Finishing))
 $(eval $(call content_stamp,trunk,$(TRUNK_INPUTS),Finishing))
+$(eval $(call content_stamp,repair,$(REPAIR_INPUTS),End))
 $(eval $(call content_stamp,final,flow/final_names.tcl,End))
 
 # Stages
@@ -87,34 +87,44 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
-# Detailed route, hold repair, the clock trunk width and filler cells
+# Detailed route, the clock trunk width, the post-route repair and filler cells
 # The router tapers the clock rule to the default width at every pin that it
 # reaches, and flow/trunk_width.tcl widens those pieces, routing the nets
-# beside them again with flow/trunk_reroute.tcl while the clock nets are
-# held. Hold is repaired once more on the extracted routes ahead of the
-# widening, and the design is routed again (flow/route_hold.tcl). The router's database is kept as
-# 5_2_route_drt.odb and the repaired one as 5_2_route_hold.odb, so that a
-# change to either later step starts from its input. The stamps of those
-# steps come after the router's database, so make reads them once the route
-# has finished.
+# beside them again with flow/patch_route.tcl while the clock nets are held.
+# The post-route repair then sees the final wires (flow/route_repair.tcl):
+# rounds of extraction and repair that route again only the nets that they
+# change, with every other net held. scripts/check_untouched.tcl compares
+# the two databases and fails the step if a net that the repair did not
+# touch has another wire. Each step keeps its database (5_2_route_drt.odb,
+# 5_2_route_trunk.odb, 5_2_route.odb), so that a change to a later step
+# starts from its input. The stamps of those steps come after the router's
+# database, so make reads them once the route has finished.
+LOGS := $(WORK)/logs/ihp-sg13g2/yasso_mrc/base
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route.sum $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
 
-# The flow's run target pipes the log through tee, so the step is judged by
-# its database, which the script writes last.
-$(RESULTS)/5_2_route_hold.odb: $(RESULTS)/5_2_route_drt.odb $(STAMPS)/hold.sum
+$(RESULTS)/5_2_route_trunk.odb: $(RESULTS)/5_2_route_drt.odb $(STAMPS)/trunk.sum
 	rm -f $@
-	$(ORFS) HOLD_IN=$(abspath $<) HOLD_OUT=$(abspath $@) \
-		RUN_SCRIPT=$(CURDIR)/flow/route_hold.tcl RUN_LOG_NAME_STEM=5_2_route_hold run
-	test -s $@
-	grep "^route_hold" $(WORK)/logs/ihp-sg13g2/yasso_mrc/base/5_2_route_hold.log
-
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_hold.odb $(STAMPS)/trunk.sum
-	TRUNK_IN=$< TRUNK_OUT=$(RESULTS)/5_2_route.odb \
+	TRUNK_IN=$< TRUNK_OUT=$@ \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/trunk_width.tcl > $(WORK)/logs/trunk_width.log
 	grep "^trunk_width" $(WORK)/logs/trunk_width.log
+	test -s $@
+
+# The flow's run target pipes the log through tee, so the step is judged by
+# its database, which the script writes last, and by the untouched-net check
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route_trunk.odb $(STAMPS)/repair.sum
+	rm -f $@ $@.repaired
+	$(ORFS) REPAIR_IN=$(abspath $<) REPAIR_RESULT=$(abspath $@).repaired REPAIR_WORK=$(abspath $(RESULTS))/5_2_route_repair \
+		RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair run
+	test -s $@.repaired
+	grep "^route_repair" $(LOGS)/5_2_route_repair.log
+	UNTOUCHED_BEFORE=$< UNTOUCHED_AFTER=$@.repaired openroad -exit -no_init scripts/check_untouched.tcl \
+		> $(LOGS)/5_2_route_untouched.log; status=$$?; grep -E '^(PASS|FAIL|note)' $(LOGS)/5_2_route_untouched.log; exit $$status
+	mv $@.repaired $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist and parasitics, then the GDS
@@ -186,6 +196,23 @@ check-trunk-bad:
 	cat $(WORK)/narrow_trunk.log
 	grep -q '^FAIL trunk_width/clk_core_trunk:' $(WORK)/narrow_trunk.log
 
+# Nets that the post-route repair did not touch keep their wires, and the
+# same check on a copy of the repaired database with one such net's wire
+# moved, which must fail on untouched
+UNTOUCHED_BEFORE ?= $(RESULTS)/5_2_route_trunk.odb
+UNTOUCHED_AFTER ?= $(RESULTS)/5_2_route.odb
+.PHONY: check-untouched check-untouched-bad
+check-untouched:
+	UNTOUCHED_BEFORE=$(UNTOUCHED_BEFORE) UNTOUCHED_AFTER=$(UNTOUCHED_AFTER) openroad -exit -no_init scripts/check_untouched.tcl
+
+check-untouched-bad:
+	UNTOUCHED_BEFORE=$(UNTOUCHED_BEFORE) UNTOUCHED_AFTER=$(UNTOUCHED_AFTER) BAD_ODB=$(WORK)/moved_wire.odb \
+		openroad -exit -no_init tests/cases/moved_wire.tcl
+	! UNTOUCHED_BEFORE=$(UNTOUCHED_BEFORE) UNTOUCHED_AFTER=$(WORK)/moved_wire.odb \
+		openroad -exit -no_init scripts/check_untouched.tcl > $(WORK)/moved_wire.log
+	cat $(WORK)/moved_wire.log
+	grep -q '^FAIL untouched: 1 of' $(WORK)/moved_wire.log
+
 # Supply current density on the per-segment currents of sign-off's ir check,
 # at 1.25 times the workload's current against 70% of 60% of the technology
 # LEF's DC limit, and the same check on a copy with the busiest VDD segment
@@ -210,6 +237,27 @@ check-current-bad:
 		--def $(CURRENT_DIR)/layout/final.def $(CURRENT_WORK)/overloaded_strap > $(CURRENT_WORK)/overloaded_strap.log
 	cat $(CURRENT_WORK)/overloaded_strap.log
 	grep -q '^FAIL current/VDD/TopMetal1: [0-9.]* mA/um against' $(CURRENT_WORK)/overloaded_strap.log
+
+# Power of the workload by group from sign-off's power step, and the same
+# report on a copy with one row cut short, which must fail on that row
+.PHONY: power-groups power-groups-bad clock-buffers
+POWER_DIR ?= build/signoff/yasso_mrc/power
+power-groups:
+	mkdir -p build/own
+	rm -f build/own/power_groups.rpt
+	python3 scripts/power_groups.py $(POWER_DIR) --report build/own/power_groups.rpt
+
+power-groups-bad:
+	rm -rf build/own/power_groups_bad
+	tests/cases/power_groups_bad.sh $(POWER_DIR) build/own/power_groups_bad
+
+# Clock tree cells by clock, level and cell type on the signed-off database
+CLOCK_BUFFERS_ODB ?= $(SIGNED_RESULTS)/6_final.odb
+clock-buffers:
+	mkdir -p build/own
+	CLOCK_BUFFERS_ODB=$(CLOCK_BUFFERS_ODB) openroad -exit -no_init scripts/clock_buffers.tcl > build/own/clock_buffers.log
+	grep '^clock_buffers ' build/own/clock_buffers.log > build/own/clock_buffers.rpt
+	cat build/own/clock_buffers.rpt
 
 # Cells by unit at synthesis
 cells: $(RESULTS)/1_synth.odb
@@ -278,62 +326,6 @@ macro-hold:
 	done > build/own/macro_hold.rpt.new
 	mv build/own/macro_hold.rpt.new build/own/macro_hold.rpt
 	cat build/own/macro_hold.rpt
-
-# Timing and electrical ECO
-# flow/eco.tcl repairs the routed database on sign-off's extracted parasitics
-# and stops when they are missing. Its database becomes the fill stage of the
-# flow variant eco in a work folder of its own, from which the flow's final
-# report and GDS steps run as they do for the base variant.
-ECO_WORK ?= build/flow_eco
-ECO_ODB ?= $(RESULTS)/6_final.odb
-ECO_SPEF_DIR ?= build/signoff/base/parasitics
-ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/yasso_mrc/eco
-ECO_INPUTS := flow/config.mk flow/eco.tcl flow/eco_clock.tcl flow/final_names.tcl flow/fastroute.tcl \
-	flow/set_rc.tcl flow/extract.tcl \
-	$(or $(SDC_FILE),constraints/yasso_mrc.sdc)
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=eco \
-	SRAM_LIBS=$(CURDIR)/$(WORK)/sram NUM_CORES=$(NUM_CORES)
-# Nets that the repair changes are timed on placement estimates until the
-# whole design is routed again, and on r07 the register-read paths lost
-# 0.4 ns and the macro pins 6% of slew in that route. Most of that loss was
-# sign-off's capacitance scaling, which the estimates now carry, but the
-# repair keeps 0.4 ns of setup and 15% of slew and capacitance in hand
-# until a run with the scaled estimates has measured what the route still
-# takes.
-ECO_SETUP_MARGIN ?= 0.4
-ECO_SLEW_MARGIN ?= 15
-ECO_CAP_MARGIN ?= 15
-# The whole design is routed again after the repair (see flow/eco.tcl).
-ECO_REROUTE_ALL ?= 1
-.PHONY: eco
-eco: $(ECO_RESULTS)/6_final.gds
-
-# The database and the parasitics count by content, since sign-off writes
-# its parasitics afresh on every run
-$(ECO_WORK)/stamps/eco.sum: FORCE | $(ECO_ODB) $(SRAM_COPIES)
-	@mkdir -p $(@D)
-	@(echo $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_REROUTE_ALL) $(HOLD_SLACK_MARGIN); \
-		cat $(ECO_INPUTS) $(ECO_ODB) $(sort $(wildcard $(ECO_SPEF_DIR)/*.spef))) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/stamps/eco.sum
-	rm -f $@ $(@D)/6_1_fill.sdc
-	$(ECO_ORFS) ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-		ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) \
-		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco run
-	test -s $@
-	test -s $(@D)/6_1_fill.sdc
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
-	$(ECO_ORFS) do-6_report
-
-$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
-	$(ECO_ORFS) do-gds
 
 # Per-corner parasitics of the final database, extracted as sign-off does
 SPEF_CORNERS := slow typ fast
@@ -555,8 +547,9 @@ views-margins: $(VIEW_FILES)
 # On a clean checkout make gds builds every stage, otherwise the stamps rerun
 # what changed. A stage that fails there is tried again by the views.
 SIGNOFF_CONFIG := signoff/yasso_mrc.toml
-SIGNOFF_STEPS := gds signoff-run macro-hold \
+SIGNOFF_STEPS := gds signoff-run macro-hold power-groups power-groups-bad clock-buffers \
 	check-floorplan check-floorplan-bad check-clock check-clock-bad check-trunk check-trunk-bad \
+	check-untouched check-untouched-bad \
 	sim-scan sim-scan-bad sim-mbist sim-mbist-bad sim-four-state sim-four-state-bad \
 	check-current check-current-bad views views-bad
 signoff: SHELL := /bin/bash
@@ -571,14 +564,6 @@ signoff:
 	echo "== summary"; \
 	printf '%s\n' "$${summary[@]}"; \
 	exit $$failed
-
-# Parasitics of the flow's own layout for the ECO. The configuration's
-# layout variable points the run at the base results, and only the
-# extraction runs.
-.PHONY: signoff-base
-signoff-base:
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=$(RESULTS) --out build/signoff/base
-	ls build/signoff/base/parasitics/slow_*.spef build/signoff/base/parasitics/fast_*.spef
 
 # The command exits 0 on SIGNOFF OPEN too, so only a SIGNOFF PASS verdict
 # passes here. SIGNOFF_FLAGS can add --release (the release bars) and

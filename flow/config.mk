@@ -118,3 +118,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # plain filler cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl
+
+# Post-route repair
+# After the trunk widening, flow/route_repair.tcl repairs setup, hold,
+# antennas and the electrical limits to the margins above on parasitics
+# extracted as sign-off extracts, in rounds that end when one finds nothing
+# to repair. Each round routes again only the nets that it changed, with
+# every other net held, in at most REPAIR_ROUTE_ITERATIONS passes.
+export ROUTE_REPAIR_ROUNDS ?= 3
+export REPAIR_ROUTE_ITERATIONS ?= 12
+export ROUTE_REPAIR_ATTEMPTS ?= 4

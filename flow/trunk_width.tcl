@@ -11,7 +11,7 @@
 # these widths, so the spacing is measured here on the database's shapes.
 # A piece that only another signal net's wire stands in the way of is
 # widened too, and that net is routed again around it by
-# flow/trunk_reroute.tcl.
+# flow/patch_route.tcl.
 
 set in_odb $::env(TRUNK_IN)
 set out_odb $::env(TRUNK_OUT)
@@ -40,122 +40,7 @@ foreach layer_name $widen_layers {
   dict set layer_rules $layer_name $layer_rule
 }
 
-# Wire records, one per decoder step, with each path's rule on the path
-proc decode {wire} {
-  set records {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while 1 {
-    set op [$decoder next]
-    switch -- $op {
-      0 { lappend records [list PATH [$decoder getLayer] [$decoder getWireType] NULL] }
-      1 { lappend records [list JUNCTION [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType] NULL] }
-      2 { lappend records [list SHORT [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType] NULL] }
-      3 { lappend records [list VWIRE [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType] NULL] }
-      4 { lappend records [list POINT [$decoder getJunctionId] {*}[$decoder getPoint]] }
-      5 { lappend records [list POINT_EXT [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
-      6 { lappend records [list VIA [$decoder getJunctionId] [$decoder getVia]] }
-      7 { lappend records [list TECH_VIA [$decoder getJunctionId] [$decoder getTechVia]] }
-      8 {
-        # The wrapper can't return a patch, so it is read from the wire's
-        # data at the step's index
-        set index [$decoder getJunctionId]
-        set deltas {}
-        for {set i 0} {$i < 4} {incr i} { lappend deltas [$wire getData [expr {$index + $i}]] }
-        lappend records [list RECT {*}$deltas]
-      }
-      9 { lappend records [list ITERM [$decoder getITerm]] }
-      10 { lappend records [list BTERM [$decoder getBTerm]] }
-      11 {
-        if {[lindex $records end 0] ni {PATH JUNCTION SHORT VWIRE}} {
-          error "trunk_width: rule without a path in [[$wire getNet] getName]"
-        }
-        lset records end end [$decoder getRule]
-      }
-      12 break
-      default { error "trunk_width: step $op not handled in [[$wire getNet] getName]" }
-    }
-  }
-  return $records
-}
-
-# Write the records back, with the layer rule on the paths listed in widen
-proc encode {wire records widen} {
-  global layer_rules
-  set ids [dict create]
-  set points [dict create]
-  set at {}
-  foreach record $records {
-    switch -- [lindex $record 0] {
-      POINT - POINT_EXT { set at [lrange $record 2 3]; dict set points [lindex $record 1] $at }
-      VIA - TECH_VIA { dict set points [lindex $record 1] $at }
-      JUNCTION - SHORT - VWIRE { if {[dict exists $points [lindex $record 1]]} { set at [dict get $points [lindex $record 1]] } }
-    }
-  }
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  set index 0
-  foreach record $records {
-    set kind [lindex $record 0]
-    if {$kind in {PATH JUNCTION SHORT VWIRE}} {
-      set path_rule [lindex $record end]
-      if {$index in $widen} {
-        set path_rule [dict get $layer_rules [[lindex $record end-2] getName]]
-      }
-    }
-    switch -- $kind {
-      PATH {
-        lassign $record - layer type
-        if {$path_rule eq "NULL"} { $encoder newPath $layer $type } else { $encoder newPath $layer $type $path_rule }
-      }
-      JUNCTION {
-        lassign $record - id layer type
-        set id [dict get $ids $id]
-        if {$path_rule eq "NULL"} { $encoder newPath $id $type } else { $encoder newPath $id $type $path_rule }
-      }
-      SHORT {
-        lassign $record - id layer type
-        set id [dict get $ids $id]
-        if {$path_rule eq "NULL"} { $encoder newPathShort $id $layer $type } else { $encoder newPathShort $id $layer $type $path_rule }
-      }
-      VWIRE {
-        lassign $record - id layer type
-        set id [dict get $ids $id]
-        if {$path_rule eq "NULL"} { $encoder newPathVirtualWire $id $layer $type } else { $encoder newPathVirtualWire $id $layer $type $path_rule }
-      }
-      POINT {
-        # A path from a junction starts at the junction's point, which the
-        # decoder also returns as a point of its own
-        lassign $record - old x y
-        if {$index > 0 && [lindex $records $index-1 0] eq "JUNCTION" && [dict exists $points [lindex $records $index-1 1]]
-            && [dict get $points [lindex $records $index-1 1]] eq [list $x $y]} {
-          dict set ids $old [dict get $ids [lindex $records $index-1 1]]
-        } else {
-          dict set ids $old [$encoder addPoint $x $y]
-        }
-      }
-      POINT_EXT { lassign $record - old x y ext; dict set ids $old [$encoder addPoint $x $y $ext] }
-      VIA { lassign $record - old via; dict set ids $old [$encoder addVia $via] }
-      TECH_VIA { lassign $record - old via; dict set ids $old [$encoder addTechVia $via] }
-      RECT { lassign $record - x1 y1 x2 y2; $encoder addRect $x1 $y1 $x2 $y2 }
-      ITERM { $encoder addITerm [lindex $record 1] }
-      BTERM { $encoder addBTerm [lindex $record 1] }
-    }
-    incr index
-  }
-  $encoder end
-}
-
-# Raw wire data without the properties that an extraction leaves in the
-# wire, which draw nothing and which the encoder does not write
-proc raw {wire} {
-  set raw {}
-  for {set i 0} {$i < [$wire length]} {incr i} {
-    if {([$wire getOpcode $i] & 31) == 12} continue
-    lappend raw [$wire getOpcode $i] [$wire getData $i]
-  }
-  return $raw
-}
+source [file join [file dirname [info script]] wires.tcl]
 
 # Tapered paths that draw a wire segment on a widened layer
 proc tapered_paths {records} {
@@ -218,35 +103,6 @@ proc wire_boxes {wire} {
   }
   return [lsort -unique [concat $boxes [patch_boxes $wire]]]
 }
-
-# The router's patches, which the path iterator leaves out, placed at the
-# point before them on the layer of that point
-proc patch_boxes {wire {layers ""}} {
-  global widen_layers
-  if {$layers eq ""} { set layers $widen_layers }
-  set boxes {}
-  set layer ""
-  set x 0
-  set y 0
-  foreach record [decode $wire] {
-    switch -- [lindex $record 0] {
-      PATH - JUNCTION - SHORT - VWIRE { set layer [[lindex $record end-2] getName] }
-      POINT - POINT_EXT { lassign [lrange $record 2 3] x y }
-      VIA - TECH_VIA {
-        set via [lindex $record 2]
-        set bottom [[$via getBottomLayer] getName]
-        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
-      }
-      RECT {
-        if {$layer ni $layers} continue
-        lassign [lrange $record 1 4] x1 y1 x2 y2
-        lappend boxes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
-      }
-    }
-  }
-  return $boxes
-}
-
 # Shape index over the buckets near the tapered pieces
 proc buckets_of {x1 y1 x2 y2} {
   global bucket spacing
@@ -585,60 +441,27 @@ set ripping 0
 # which every clock net with the rule is a special net whose shapes are
 # special wires at their true width. Their new wires are then copied into
 # this database by name. From the .odb the router crashes on special nets.
-proc held_shapes {net} {
-  set shapes {}
-  set iterator [odb::dbWirePathItr]
-  $iterator begin [$net getWire]
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $shape]} {
-      set box [$shape cget -shape]
-      set point [$shape cget -point]
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        set kind tech
-        if {$via eq "NULL"} {
-          set via [$box getVia]
-          set kind block
-        }
-        lappend shapes [list via $kind [$via getName] [$point getX] [$point getY]]
-      } else {
-        lappend shapes [list box [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  foreach box [patch_boxes [$net getWire] [lmap layer [$::tech getLayers] {$layer getName}]] {
-    lappend shapes [list box {*}$box]
-  }
-  return [lsort -unique $shapes]
-}
-
 proc write_held {work} {
   global block rule_name reroute
-  set held [open $work/held.tcl w]
-  set count 0
+  set held {}
   foreach net [$block getNets] {
     set net_rule [$net getNonDefaultRule]
     if {$net_rule eq "NULL" || [$net_rule getName] ne $rule_name || [$net getWire] eq "NULL"} continue
-    puts $held [list lappend held [$net getName] [held_shapes $net]]
-    incr count
+    lappend held $net
   }
-  puts $held [list set reroute [lmap id [dict keys $reroute] {[odb::dbNet_getNet $block $id] getName}]]
-  close $held
-  return $count
+  write_held_file $work/held.tcl $held [lmap id [dict keys $reroute] {[odb::dbNet_getNet $block $id] getName}]
+  return [llength $held]
 }
-
 # Markers of the router's last report, as {nets layer x1 y1 x2 y2}
 proc route_neighbours {work iterations} {
   global dbu
   set ::env(REROUTE_DIR) $work
   set ::env(REROUTE_ITERATIONS) $iterations
-  exec openroad -exit -no_init -threads [ord::thread_count] [file join $::script_dir trunk_reroute.tcl] \
+  exec openroad -exit -no_init -threads [ord::thread_count] [file join $::script_dir patch_route.tcl] \
     >& $work/reroute.log
-  foreach line [split [exec grep "^trunk_reroute" $work/reroute.log] \n] { puts $line }
+  foreach line [split [exec grep "^patch_route" $work/reroute.log] \n] { puts $line }
   set markers {}
-  regexp {trunk_reroute: (\d+) violations} [exec grep "violations after routing" $work/reroute.log] - count
+  regexp {patch_route: (\d+) violations} [exec grep "violations after routing" $work/reroute.log] - count
   if {![file exists $work/reroute_drc.rpt]} {
     if {$count} { error "trunk_width: $count violations and no router report" }
     return {}
@@ -660,8 +483,8 @@ set rerouted 0
 if {[dict size $reroute]} {
   set work [file rootname $out_odb]_reroute
   file mkdir $work
-  write_def $work/widened.def
-  write_guides $work/widened.guide
+  write_def $work/route.def
+  write_guides $work/route.guide
   set held_count [write_held $work]
   puts "trunk_width: [dict size $reroute] nets to be routed again, $held_count clock nets held as special wires"
   set markers [route_neighbours $work 10]
@@ -712,47 +535,10 @@ if {[dict size $reroute]} {
     set routed_file $work/routed.tcl
   }
   # New wires, copied by name
-  set routed {}
-  if {$routed_file ne ""} { source $routed_file }
-  foreach {name records} $routed {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [dict exists $::movable [$net getId]] == 0} {
-      error "trunk_width: routed net $name is not one that may move"
-    }
-    set resolved {}
-    foreach record $records {
-      set kind [lindex $record 0]
-      switch -- $kind {
-        PATH - JUNCTION - SHORT - VWIRE {
-          set layer [$tech findLayer [lindex $record end-2]]
-          set path_rule [lindex $record end]
-          if {$path_rule ne "NULL"} {
-            set path_rule [[$block findNonDefaultRule $path_rule] getLayerRule $layer]
-          }
-          lappend resolved [list {*}[lrange $record 0 end-3] $layer [lindex $record end-1] $path_rule]
-        }
-        VIA {
-          set via [$block findVia [lindex $record 2]]
-          if {$via eq "NULL"} { error "trunk_width: no via [lindex $record 2] for $name" }
-          lappend resolved [list VIA [lindex $record 1] $via]
-        }
-        TECH_VIA {
-          set via [$tech findVia [lindex $record 2]]
-          if {$via eq "NULL"} { error "trunk_width: no via [lindex $record 2] for $name" }
-          lappend resolved [list TECH_VIA [lindex $record 1] $via]
-        }
-        ITERM {
-          lassign $record - inst_name mterm_name
-          lappend resolved [list ITERM [[$block findInst $inst_name] findITerm $mterm_name]]
-        }
-        BTERM { lappend resolved [list BTERM [$block findBTerm [lindex $record 1]]] }
-        default { lappend resolved $record }
-      }
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { set wire [odb::dbWire_create $net] }
-    encode $wire $resolved {}
-    incr rerouted
+  if {$routed_file ne ""} {
+    set allowed [dict create]
+    foreach id [dict keys $::movable] { dict set allowed [[odb::dbNet_getNet $block $id] getName] 1 }
+    set rerouted [llength [copy_routed $routed_file $allowed]]
   }
   puts "trunk_width: $rerouted nets routed again and copied back"
 }

@@ -1,8 +1,7 @@
 include = "signoff/yasso_mrc.limits.toml"
 design = "design.json"
 
-# The signed-off layout is the flow's own. The ECO's is signed with
-# -D layout=build/flow_eco/results/ihp-sg13g2/yasso_mrc/eco.
+# The signed-off layout is the flow's own
 [vars]
 layout = "build/flow/results/ihp-sg13g2/yasso_mrc/base"
 
