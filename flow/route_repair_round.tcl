@@ -191,11 +191,110 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+
+# Metal1 wires near the new and resized cells
+# The routed nets keep their wires, and a Metal1 wire under a new cell
+# shorts its pins and rails (r14's first build: 83 markers at sign-off,
+# none of which the patch route reports, since both sides are fixed there).
+# The rows under every Metal1 wire shape within 60 to 120 um of such a
+# cell are blocked, to the spacing, while the legalizer places them.
+set dbu [$block getDbUnitsPerMicron]
+set window [expr {60 * $dbu}]
+set metal1_spacing [expr {round(0.18 * $dbu)}]
+set metal1 [$tech findLayer Metal1]
+set placed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} continue
+  lappend placed_cells $inst
+}
+set near_tiles [dict create]
+foreach inst $placed_cells {
+  lassign [$inst getLocation] x y
+  for {set i -1} {$i <= 1} {incr i} {
+    for {set j -1} {$j <= 1} {incr j} {
+      dict set near_tiles [expr {$x / $window + $i}],[expr {$y / $window + $j}] 1
+    }
+  }
+}
+proc near_placed {x1 y1 x2 y2} {
+  for {set i [expr {$x1 / $::window}]} {$i <= $x2 / $::window} {incr i} {
+    for {set j [expr {$y1 / $::window}]} {$j <= $y2 / $::window} {incr j} {
+      if {[dict exists $::near_tiles $i,$j]} { return 1 }
+    }
+  }
+  return 0
+}
+proc metal1_boxes {wire} {
+  set boxes {}
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getVia] }
+        set point [$shape cget -point]
+        foreach via_box [$via getBoxes] {
+          if {[$via_box getTechLayer] ne $::metal1} continue
+          lappend boxes [list [expr {[$via_box xMin] + [$point getX]}] [expr {[$via_box yMin] + [$point getY]}] \
+                              [expr {[$via_box xMax] + [$point getX]}] [expr {[$via_box yMax] + [$point getY]}]]
+        }
+      } elseif {[$box getTechLayer] eq $::metal1} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_origin [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+foreach row [$block getRows] { set row_origin [expr {min($row_origin, [lindex [$row getOrigin] 1])}] }
+set wire_blockages {}
+set wire_boxes {}
+if {[llength $placed_cells]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    foreach box [metal1_boxes [$net getWire]] {
+      lassign $box x1 y1 x2 y2
+      if {![near_placed $x1 $y1 $x2 $y2]} continue
+      lappend wire_boxes $box
+      set bottom [expr {$row_origin + ($y1 - $metal1_spacing - $row_origin) / $row_height * $row_height}]
+      set top [expr {$row_origin + (($y2 + $metal1_spacing - $row_origin) / $row_height + 1) * $row_height}]
+      lappend wire_blockages [odb::dbBlockage_create $block [expr {$x1 - $metal1_spacing}] $bottom \
+                                [expr {$x2 + $metal1_spacing}] $top]
+    }
+  }
+}
+puts "$tag: [llength $wire_blockages] Metal1 wire shapes blocked near [llength $placed_cells] new and resized cells"
+
 detailed_placement
+foreach blockage $wire_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# No new or resized cell may sit on a Metal1 wire
+set on_wires 0
+foreach inst $placed_cells {
+  set box [$inst getBBox]
+  foreach wire_box $wire_boxes {
+    lassign $wire_box x1 y1 x2 y2
+    if {$x2 + $metal1_spacing > [$box xMin] && $x1 - $metal1_spacing < [$box xMax] && $y2 > [$box yMin] && $y1 < [$box yMax]} {
+      incr on_wires
+      puts "$tag: [$inst getName] placed on a Metal1 wire at [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]"
+    }
+  }
+}
+if {$on_wires} {
+  error "$tag: $on_wires new or resized cells placed on Metal1 wires"
+}
 global_connect
 
 set added [dict create]
