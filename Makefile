@@ -115,7 +115,7 @@ $(RESULTS)/5_2_route_trunk.odb: $(RESULTS)/5_2_route_drt.odb $(STAMPS)/trunk.sum
 # The flow's run target pipes the log through tee, so the step is judged by
 # its database, which the script writes last, and by the untouched-net check
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route_trunk.odb $(STAMPS)/repair.sum
-	rm -f $@ $@.repaired
+	rm -rf $@ $@.repaired $(RESULTS)/5_2_route_repair
 	$(ORFS) REPAIR_IN=$(abspath $<) REPAIR_RESULT=$(abspath $@).repaired REPAIR_WORK=$(abspath $(RESULTS))/5_2_route_repair \
 		RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair run
 	test -s $@.repaired
