@@ -247,12 +247,14 @@ found.
        54 of 813 nets kept a narrow piece that faces a neighbour within the
        spacing. Where only another signal net's wire or via stands in the
        way, the piece is now widened as well and that net is routed again
-       (``flow/trunk_reroute.tcl``) while every clock net with the rule is
+       (``flow/patch_route.tcl``) while every clock net with the rule is
        held as special wiring at its true width (run record r13).
-       On r13, 807 of 813 nets pass. Six keep a narrow
-       piece beside a neighbour's via or wire at its own pin (three), a VSS
-       via pad (one) or a piece of their own net (one), or were put back to
-       the routed wire for a gap under the spacing (one). Left open after
+       On r13, 807 of 813 nets passed. Since release 1.2 the stage runs on
+       the router's database, ahead of the post-route repair, and on r14
+       805 of 813 pass. The eight left keep a narrow piece beside a
+       neighbour's via or wire at its own pin, a VSS via pad or a piece of
+       their own net, or were put back to the routed wire for a gap under
+       the spacing (``clknet_2_3_0_clk_core_zone_east``). Left open after
        four attempts.
      - ``make check-trunk``, the kit's deck at sign-off
      - open
@@ -272,9 +274,14 @@ found.
        moved its wires again.
      - medium
      - The ECO places diodes with 30% margin on the ratio, and still fails
-       plainly if a net is left after the rounds.
-     - the next ECO run; r12 met timing without the ECO, so it has not run
-     - planned
+       plainly if a net is left after the rounds. Since release 1.2 the ECO
+       is part of the post-route repair (F14), which repairs antennas first
+       in each round with the same margin.
+     - r14: the repair's first round left one antenna net
+       (``g_bank[0].u_bank/addr_q[8]``), and its second round placed one
+       diode and routed that net again; 0 antenna nets after the third
+       round and at sign-off
+     - closed
    * - F7
      - The surviving mutants were argued invisible only in a closing note.
        "BIST write enable inverted" looked observable through ``mbist_fail``.
@@ -368,17 +375,15 @@ specification as written, like F4, and F12 and F13 weaken the hand-off.
        than the routed layout has. No repair ran after routing.
      - medium
      - Hold is repaired once more to the same margin on the extracted
-       detailed routes, and the design is routed again
-       (``flow/route_hold.tcl``, its own make step ahead of the trunk
-       widening). On r12's router database the repair alone took the worst
-       ``A_ADDR`` pin to +0.082 ns at fast, with setup unchanged.
-     - ``make macro-hold`` in every run record; the ``route_hold routed``
-       line of the route log. On r13 the repair added 30
-       delay cells, and once routed again ``A_ADDR`` is +0.088 ns at fast
-       (``make macro-hold``), but ``A_BIST_ADDR`` is +0.048 ns, under the
-       margin, because the full reroute moves the paths that the repair
-       timed
-     - open
+       detailed routes. In release 1.1 a hold step did so and routed the
+       whole design again, which moved the repaired paths (F14). Since
+       release 1.2 the post-route repair does so after the trunk widening,
+       and routes again only the nets that it changed.
+     - ``make macro-hold`` in every run record. On r13 ``A_BIST_ADDR`` was
+       +0.048 ns at fast. On r14 the repair added 28 delay cells and every
+       group keeps the margin at fast: ``A_BIST_ADDR`` +0.082 ns,
+       ``A_REN`` +0.097 ns, ``A_ADDR`` +0.101 ns
+     - closed
    * - F13
      - The integration notes said that the timing models carried the SDC's
        ``sg13g2_buf_4`` on every input, clock pins included, and that its
@@ -395,6 +400,100 @@ specification as written, like F4, and F12 and F13 weaken the hand-off.
        both and the measured effect of the driving cell.
      - ``make views`` and its read-back checks; each corner written with
        and without the driving cell in sessions of its own on r12
+     - closed
+
+Post-route repair of release 1.2
+--------------------------------
+
+Release 1.1's records were read again for what its two late steps did to
+the timing they repaired. That gave F14, and building the repair that
+replaces them gave F15 to F18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F14
+     - The hold step repaired hold on the extracted routes and then took up
+       every signal wire and routed the design again from a fresh global
+       route, as the ECO stage did. That route moved the paths that the
+       repair had timed. On r13 setup at slow fell from +0.091 ns (r12) to
+       +0.020 ns, and ``A_BIST_ADDR[5]`` of bank 11 ended at +0.048 ns at
+       fast, under the flow's 0.08 ns.
+     - high
+     - One post-route repair stage (``flow/route_repair.tcl``) replaces the
+       hold step and the ECO stage. It runs after the trunk widening, so it
+       sees the final wires, in rounds of extraction in a session of its
+       own and repair on those SPEFs. Each round routes again only the nets
+       whose pins or cells changed, from an incremental global route, in a
+       session from the DEF in which every other net is held as special
+       wiring. ``scripts/check_untouched.tcl`` then compares every net's
+       wire with the trunk stage's database and fails the step on any net
+       that the repair did not touch.
+     - the untouched-net check in the route step, and ``make
+       check-untouched-bad``, which moves one such wire and must fail. On
+       r14 the repair routed 56 nets again in three rounds (one of them
+       twice, for an antenna diode), 0 of 39,155 untouched nets changed,
+       and setup at slow is +0.115 ns
+     - closed
+   * - F15
+     - A DEF carries no routing layers, and the sessions that route nets
+       again from one (the trunk stage's neighbours, the repair's changed
+       nets) left Metal1 out: the first patch route, a trial on r13's
+       router database, drew 0 um of Metal1, against 115 mm in the detailed
+       route, and left 24 markers.
+     - medium
+     - ``flow/patch_route.tcl`` sets the flow's routing layers before it
+       routes.
+     - the patch route's wire length per layer in its log; on r14's
+       changed nets 12 markers were left, at the places of F17
+     - closed
+   * - F16
+     - A move that the resizer tries and takes back leaves a net's pins as
+       they were but takes up its wire. In r14's first round one bank
+       address net lost its wire so, and the patch route would have routed
+       it as an untouched net.
+     - medium
+     - The repair copies such a wire back from its input database before
+       the patch route.
+     - the untouched-net check; in r14's first round one wire was copied
+       back
+     - closed
+   * - F17
+     - With every other net held, the router could not join seven changed
+       nets at pins that the repair had not changed, each next to a held
+       wire or via on the same cell, a VDD rail or an SRAM pin (12 markers).
+       The router picks those pins' access afresh, and it found no legal
+       one beside the held shapes, although the routed wires had one.
+     - medium
+     - The nets at the markers are kept as routed and the round runs again,
+       so that the repair works round them. Moving the cell of the blocked
+       pin, so that its neighbour would be routed again too, was tried on
+       r14's database: both moved cells met markers again. Five of the kept
+       nets (``port_mask_flat`` 673, 674, 1093, 1168 and 1169) run from a
+       mask register's output straight into the next register's scan input
+       (``SCD``), so no delay cell can go on those shift paths.
+     - sign-off ``slack`` on r14: hold at fast is +0.066 ns at
+       ``u_config/g_mask[58]`` ``mask_q[1]`` ``SCD``, in every mode, and
+       four more such pins are under the flow's 0.08 ns
+     - open
+   * - F18
+     - The first record run of r14 failed sign-off's routing check on 83
+       markers, all at the 29 new delay cells and one antenna diode. The
+       legalizer had placed them on Metal1 wires of nets that keep their
+       routes, which shorted their pins and rails. The patch route does not
+       report these, since both sides are fixed there.
+     - high
+     - The rows under the Metal1 wire shapes near each new or resized cell
+       are blocked, to the spacing, while the legalizer places them, and
+       the round stops if a new cell still sits on a Metal1 wire.
+     - sign-off ``routing`` on r14
      - closed
 
 Mutant survivors

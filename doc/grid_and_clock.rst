@@ -160,12 +160,14 @@ detailed route widens those pieces wherever the kit's spacing allows (0.21
 um, 0.24 um along a parallel run over 1 um) and fills the gap to a close
 piece of the same net. Where only another signal net stands in the way, the piece is widened
 anyway and that net is routed again while the clock nets are held. In
-r13, 807 of the 813 nets above the leaves are double width over their
-whole length, and 6 keep a narrow piece (``make check-trunk``, run record
-r13). This is open.
+r14, 805 of the 813 nets above the leaves are double width over their
+whole length, and 8 keep a narrow piece (``make check-trunk``, run record
+r14). This is open.
 
-The trunk and leaves hold 1,336 ``sg13g2_buf_16``, 141 clock gates
-(``sg13g2_slgcp_1``) and 161 delay cells for balancing. ``clk_reg`` has its
+In r14 the two trees hold 1,890 cells (``make clock-buffers``): 1,414
+``sg13g2_buf_16``, 141 clock gates (``sg13g2_slgcp_1``), 164 delay cells
+for balancing and 212 dummy loads of the tree builder, the rest small
+buffers and inverters. The ``clk_core`` tree is 13 cells deep at most. ``clk_reg`` has its
 own small tree in the north-east corner, under its pin at x = 2534.88 um.
 
 Insertion delay and skew

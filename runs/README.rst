@@ -1,6 +1,39 @@
 Runs
 ====
 
+Releases
+--------
+
+Each release is named by its commit and the run whose layout it carries.
+The repository holds no tags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - Sign-off
+     - Rebuilt from a fresh clone
+   * - 1.0
+     - a487c0d
+     - r12
+     - SIGNOFF PASS with the release bars
+     - same ``6_final.odb`` (run record r12)
+   * - 1.1
+     - 2ae51db
+     - r13
+     - SIGNOFF PASS with the release bars
+     - same ``6_final.odb`` (run record r13)
+   * - 1.2
+     - the commit that adds run record r14
+     - r14
+     - SIGNOFF PASS with the release bars
+     - built in a fresh clone (run record r14)
+
+Run table
+---------
+
 One line per run that decided something. Slack figures are the flow's own
 (slow corner, ``func``) unless the record says sign-off; an empty cell means
 the run did not reach that stage. Each run has a record beside this file.
@@ -148,3 +181,13 @@ the run did not reach that stage. Each run has a record beside this file.
      - 0 (kit deck)
      - 769,346
      - 38,776 without fill
+   * - r14 release 1.2, post-route repair routes again only what it changes
+     - 0ac22dc / f7bd47f
+     - GDS, full sign-off with the release bars: SIGNOFF PASS
+     - +0.115 sign-off (func, slow)
+     - 0
+     - +0.066 sign-off (fast)
+     - 0
+     - 0 (kit deck)
+     - 766,940
+     - 38,344 without fill
