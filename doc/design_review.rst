@@ -475,7 +475,9 @@ replaces them gave F15 to F18.
      - The nets at the markers are kept as routed and the round runs again,
        so that the repair works round them. Moving the cell of the blocked
        pin, so that its neighbour would be routed again too, was tried on
-       r14's database: both moved cells met markers again. Five of the kept
+       r14's database, and both moved cells met markers again. Leaving the
+       changed nets their wires for the router to mend left the same
+       markers, since it routed them again whole. Five of the kept
        nets (``port_mask_flat`` 673, 674, 1093, 1168 and 1169) run from a
        mask register's output straight into the next register's scan input
        (``SCD``), so no delay cell can go on those shift paths.

@@ -26,7 +26,7 @@ The repository holds no tags.
      - SIGNOFF PASS with the release bars
      - same ``6_final.odb`` (run record r13)
    * - 1.2
-     - the commit that adds run record r14
+     - 7a7464f
      - r14
      - SIGNOFF PASS with the release bars
      - built in a fresh clone (run record r14)

@@ -77,8 +77,10 @@ Faults found on the way
   wire or via on the same cell, a VDD rail or an SRAM pin. A second
   attempt keeps those nets as routed and repairs round them (F17). Giving
   the changed nets their routed wires' guides as well did not change the
-  markers, and moving the cell of the blocked pin was tried on a copy:
-  both moved cells met markers again, so neither went into the flow.
+  markers. Two more attempts were tried on copies and did not go into the
+  flow: moving the cell of the blocked pin (both moved cells met markers
+  again), and leaving the changed nets their routed wires for the router
+  to mend (it routed them again whole and left the same 12 markers).
 - The first record run failed sign-off's routing check on 83 markers at
   the 29 new delay cells and the antenna diode, which the legalizer had
   placed on Metal1 wires that keep their routes. The rows under those wires
@@ -345,6 +347,9 @@ Layout
 The layout has 38,344 instances without fill (264 of them antenna diodes),
 766,940 um2 of standard cells and 58.8% utilization after routing, on the
 same outline as r13.
+
+CI passed from a clean clone with an empty HOME at commit 7a7464f (6
+passed, 0 failed, 524 s of steps on 8 threads).
 
 Not run
 -------
