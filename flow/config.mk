@@ -31,7 +31,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 # first routed pass missed hold by up to 0.03 ns at the fast corner. The
 # repairs after the tree and at global route see it on estimates, which read
 # hold at the macro address pins up to 0.1 ns better than routed, so hold is
-# repaired once more on the extracted detailed routes (flow/route_hold.tcl).
+# repaired once more on the extracted detailed routes (flow/route_repair.tcl).
 export HOLD_SLACK_MARGIN ?= 0.08
 # Setup repair keeps 0.1 ns for the detours that detailed routing adds to
 # the global routes, which the estimates can't see.

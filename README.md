@@ -16,8 +16,12 @@ Release 1.2 is the layout of run r14, signed off by `signoff run
 signoff/yasso_mrc.toml --release` with SIGNOFF PASS (30 checks
 passed; not applicable: frozen, rebuilt, levels and faults, which this block
 has none of). The RTL is that of commit 0ac22dc, unchanged since release
-1.0, and the flow that of commit f7bd47f. Release 1.2 is commit 7a7464f; later commits change only documents and run records.
-The releases, their commits and runs are listed in `runs/README.rst`.
+1.0, and the flow that of commit f7bd47f. Release 1.2 is commit 7a7464f.
+Later commits change only documents, run records and one comment in
+`flow/config.mk`, which now names the post-route repair in place of the
+removed hold step. The content stamps read that comment, so a build folder
+of release 1.2 runs every stage again at a later commit. The releases,
+their commits and runs are listed in `runs/README.rst`.
 
 What changed from 1.1, and why:
 
