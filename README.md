@@ -34,7 +34,7 @@ What changed from 1.1, and why:
   extracts as sign-off does, and routes again only the nets whose pins or
   cells it changed, with every other net held. In r14 that was 56 nets, and
   a check of the route step fails if any other net's wire has changed
-  (`make check-untouched`, with its bad case). Setup at slow is back to
+  (`make check-untouched`, with its bad case). Setup at slow is now
   +0.115 ns and every macro pin group keeps the flow's 0.08 ns of hold.
 - Routing layers in the patch routes. The sessions that route nets again
   from a DEF (the trunk stage's neighbours and the repair's nets) could not
