@@ -29,7 +29,7 @@ The repository holds no tags.
      - 7a7464f
      - r14
      - SIGNOFF PASS with the release bars
-     - built in a fresh clone (run record r14)
+     - same ``6_final.odb`` (run record r14)
 
 Run table
 ---------

@@ -351,11 +351,24 @@ same outline as r13.
 CI passed from a clean clone with an empty HOME at commit 7a7464f (6
 passed, 0 failed, 524 s of steps on 8 threads).
 
+Rebuild from a fresh clone
+--------------------------
+
+``make gds NUM_CORES=8`` then ran in a second clone of commit 6bc29a3, with
+an empty ``build/`` and an empty HOME, from synthesis on. It took 81
+minutes (router's database 58, trunk stage 11, post-route repair 8) and
+rebuilt the same layout: the router's, the trunk stage's, the repair's and
+the final database and the final netlist have the same SHA-256 as in r14
+(``6_final.odb`` b722f008aaa9...). The GDS files differ only in the date
+fields of their library and cell headers, and compare equal with those
+cleared. ``5_1_grt.odb`` differs in its bytes, with the same log apart from
+run times, and the router's database read from it is the same. Sign-off
+was not run again on the rebuilt layout.
+
 Not run
 -------
 
 The kit's extra DRC rules and density were not run (sign-off leaves them
 out at this size), and the SRAMs are black boxes in DRC and LVS. The timing
-models were not used at a top. The trunk stage and the post-route repair
-were not run on a second clone, so r14 has no rebuild of its own beyond the
-one clone that built it.
+models were not used at a top. The rebuilt layout was compared by its files,
+not signed off again.

@@ -88,8 +88,9 @@ the trunk width, which stays open. Hold at five scan inputs is under the
 flow's 0.08 ns margin, though above sign-off's limit (see Open). `make
 signoff NUM_CORES=8 SIGNOFF_JOBS=15 SIGNOFF_FLAGS=--release` built release
 1.2 in a clone of main with an empty `build/` and an empty HOME, brought
-forward to the post-route commits while its first stages ran (run record
-r14).
+forward to the post-route commits while its first stages ran. `make gds
+NUM_CORES=8` in a second fresh clone, of commit 6bc29a3, rebuilt the same
+`6_final.odb` from synthesis on in 81 minutes (run record r14).
 
 Closed: the specification, interface and review table; the RTL; the
 testbench with its reference model; coverage and mutants, with every
