@@ -349,7 +349,8 @@ The layout has 38,344 instances without fill (264 of them antenna diodes),
 same outline as r13.
 
 CI passed from a clean clone with an empty HOME at commit 7a7464f (6
-passed, 0 failed, 524 s of steps on 8 threads).
+passed, 0 failed, 524 s of steps on 8 threads), and again at 9ff3a0c
+(6 passed, 0 failed, 433 s).
 
 Rebuild from a fresh clone
 --------------------------
