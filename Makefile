@@ -14,7 +14,7 @@ STAMPS := $(WORK)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place flow-place-gp cts grt route final gds cells picture clean-flow FORCE
+.PHONY: all synth floorplan place flow-place-gp cts grt route final gds cells picture clock-picture clean-flow FORCE
 .PHONY: check-floorplan check-floorplan-bad check-clock check-clock-bad check-trunk check-trunk-bad
 all: gds
 
@@ -40,7 +40,7 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/s
 	flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl
 PLACE_INPUTS := flow/pre_place.tcl flow/capture.tcl flow/input_registers.tcl flow/scan_stitch.tcl \
 	flow/resize_start.tcl flow/resize_end.tcl flow/place_check.tcl
-CTS_INPUTS := flow/clock_tree.tcl flow/post_cts.tcl $(or $(SDC_FILE),constraints/yasso_mrc.sdc)
+CTS_INPUTS := flow/clock_tree.tcl flow/leaf_trees.tcl flow/post_cts.tcl $(or $(SDC_FILE),constraints/yasso_mrc.sdc)
 GRT_INPUTS := flow/fastroute.tcl flow/route_rules.tcl
 TRUNK_INPUTS := flow/trunk_width.tcl flow/patch_route.tcl flow/wires.tcl
 REPAIR_INPUTS := flow/route_repair.tcl flow/route_repair_round.tcl flow/patch_route.tcl flow/wires.tcl \
@@ -115,13 +115,15 @@ $(RESULTS)/5_2_route_trunk.odb: $(RESULTS)/5_2_route_drt.odb $(STAMPS)/trunk.sum
 # The flow's run target pipes the log through tee, so the step is judged by
 # its database, which the script writes last, and by the untouched-net check
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route_trunk.odb $(STAMPS)/repair.sum
-	rm -rf $@ $@.repaired $(RESULTS)/5_2_route_repair
+	rm -rf $@ $@.repaired $@.repaired.neighbours $@.neighbours $(RESULTS)/5_2_route_repair
 	$(ORFS) REPAIR_IN=$(abspath $<) REPAIR_RESULT=$(abspath $@).repaired REPAIR_WORK=$(abspath $(RESULTS))/5_2_route_repair \
 		RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair run
 	test -s $@.repaired
 	grep "^route_repair" $(LOGS)/5_2_route_repair.log
-	UNTOUCHED_BEFORE=$< UNTOUCHED_AFTER=$@.repaired openroad -exit -no_init scripts/check_untouched.tcl \
+	UNTOUCHED_BEFORE=$< UNTOUCHED_AFTER=$@.repaired UNTOUCHED_NEIGHBOURS=$@.repaired.neighbours \
+		openroad -exit -no_init scripts/check_untouched.tcl \
 		> $(LOGS)/5_2_route_untouched.log; status=$$?; grep -E '^(PASS|FAIL|note)' $(LOGS)/5_2_route_untouched.log; exit $$status
+	mv $@.repaired.neighbours $@.neighbours
 	mv $@.repaired $@
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
@@ -202,13 +204,15 @@ check-trunk-bad:
 UNTOUCHED_BEFORE ?= $(RESULTS)/5_2_route_trunk.odb
 UNTOUCHED_AFTER ?= $(RESULTS)/5_2_route.odb
 .PHONY: check-untouched check-untouched-bad
+UNTOUCHED_NEIGHBOURS ?= $(UNTOUCHED_AFTER).neighbours
 check-untouched:
-	UNTOUCHED_BEFORE=$(UNTOUCHED_BEFORE) UNTOUCHED_AFTER=$(UNTOUCHED_AFTER) openroad -exit -no_init scripts/check_untouched.tcl
+	UNTOUCHED_BEFORE=$(UNTOUCHED_BEFORE) UNTOUCHED_AFTER=$(UNTOUCHED_AFTER) UNTOUCHED_NEIGHBOURS=$(UNTOUCHED_NEIGHBOURS) \
+		openroad -exit -no_init scripts/check_untouched.tcl
 
 check-untouched-bad:
 	UNTOUCHED_BEFORE=$(UNTOUCHED_BEFORE) UNTOUCHED_AFTER=$(UNTOUCHED_AFTER) BAD_ODB=$(WORK)/moved_wire.odb \
 		openroad -exit -no_init tests/cases/moved_wire.tcl
-	! UNTOUCHED_BEFORE=$(UNTOUCHED_BEFORE) UNTOUCHED_AFTER=$(WORK)/moved_wire.odb \
+	! UNTOUCHED_BEFORE=$(UNTOUCHED_BEFORE) UNTOUCHED_AFTER=$(WORK)/moved_wire.odb UNTOUCHED_NEIGHBOURS=$(UNTOUCHED_NEIGHBOURS) \
 		openroad -exit -no_init scripts/check_untouched.tcl > $(WORK)/moved_wire.log
 	cat $(WORK)/moved_wire.log
 	grep -q '^FAIL untouched: 1 of' $(WORK)/moved_wire.log
@@ -259,6 +263,58 @@ clock-buffers:
 	grep '^clock_buffers ' build/own/clock_buffers.log > build/own/clock_buffers.rpt
 	cat build/own/clock_buffers.rpt
 
+# Clock network power by clock, level and cell type from sign-off's power
+# step and typical parasitics, and the same report on a power folder without
+# the row of one clock buffer, which must fail on that buffer
+.PHONY: clock-power clock-power-bad
+CLOCK_POWER_ODB ?= $(SIGNED_RESULTS)/6_final.odb
+CLOCK_POWER_SPEF ?= build/signoff/yasso_mrc/parasitics/typ_1p20V_25C.spef
+clock-power:
+	mkdir -p build/own
+	rm -f build/own/clock_power.rpt
+	CLOCK_POWER_ODB=$(CLOCK_POWER_ODB) CLOCK_POWER_DIR=$(POWER_DIR) CLOCK_POWER_SPEF=$(CLOCK_POWER_SPEF) \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_power.tcl > build/own/clock_power.log 2>&1 \
+		|| { tail -1 build/own/clock_power.log; exit 1; }
+	grep '^clock_power ' build/own/clock_power.log > build/own/clock_power.rpt
+	cat build/own/clock_power.rpt
+
+clock-power-bad:
+	rm -rf build/own/clock_power_bad
+	CLOCK_POWER_ODB=$(CLOCK_POWER_ODB) CLOCK_POWER_SPEF=$(CLOCK_POWER_SPEF) NUM_CORES=$(NUM_CORES) \
+		tests/cases/clock_power_bad.sh $(POWER_DIR) build/own/clock_power_bad
+
+# Clock network power on estimated parasitics at the typical corner, with
+# the workload's clock gate activity (flow/clock_activity.tsv). On
+# 5_1_grt.odb CLOCK_ESTIMATE_PARASITICS=global_routing reads the global
+# routes kept in the database. The same report with one gate left out of
+# the table must fail on that gate. make clock-activity
+# CLOCK_ACTIVITY_RUN=<run> writes the table again from a sign-off folder.
+.PHONY: clock-estimate clock-estimate-bad clock-activity
+CLOCK_ESTIMATE_ODB ?= $(RESULTS)/4_cts.odb
+CLOCK_ESTIMATE_PARASITICS ?= placement
+CLOCK_ESTIMATE_SRAM ?= $(WORK)/sram/$(SRAM)_typ_1p20V_25C.lib
+CLOCK_ESTIMATE = CLOCK_ESTIMATE_ODB=$(CLOCK_ESTIMATE_ODB) CLOCK_ESTIMATE_SRAM=$(CLOCK_ESTIMATE_SRAM) \
+	CLOCK_ESTIMATE_PARASITICS=$(CLOCK_ESTIMATE_PARASITICS)
+clock-estimate: | $(CLOCK_ESTIMATE_SRAM)
+	mkdir -p build/own
+	rm -f build/own/clock_estimate.rpt
+	$(CLOCK_ESTIMATE) CLOCK_ESTIMATE_ACTIVITY=flow/clock_activity.tsv \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_estimate.tcl > build/own/clock_estimate.log 2>&1 \
+		|| { tail -1 build/own/clock_estimate.log; exit 1; }
+	grep '^clock_estimate ' build/own/clock_estimate.log > build/own/clock_estimate.rpt
+	cat build/own/clock_estimate.rpt
+
+clock-estimate-bad: | $(CLOCK_ESTIMATE_SRAM)
+	rm -rf build/own/clock_estimate_bad
+	$(CLOCK_ESTIMATE) NUM_CORES=$(NUM_CORES) \
+		tests/cases/clock_estimate_bad.sh flow/clock_activity.tsv build/own/clock_estimate_bad
+
+CLOCK_ACTIVITY_DIR ?= build/signoff/yasso_mrc
+clock-activity:
+	test -n "$(CLOCK_ACTIVITY_RUN)"
+	python3 scripts/clock_activity.py $(CLOCK_ACTIVITY_DIR)/activity/activity.tcl $(CLOCK_ACTIVITY_DIR)/layout/final.v \
+		--run $(CLOCK_ACTIVITY_RUN) --output flow/clock_activity.tsv
+
 # Cells by unit at synthesis
 cells: $(RESULTS)/1_synth.odb
 	python3 flow/unit_cells.py $(WORK)/reports/ihp-sg13g2/yasso_mrc/base/synth_stat.txt
@@ -268,6 +324,13 @@ picture:
 	PICTURE_ODB=$(lastword $(wildcard $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/6_final.odb)) \
 	PICTURE_BOXES=$(WORK)/layout.txt openroad -exit -no_init flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(WORK)/layout.txt $(WORK)/layout.png
+
+# Clock tree picture, by default of the tree stage
+CLOCK_PICTURE_ODB ?= $(RESULTS)/4_cts.odb
+clock-picture:
+	CLOCK_PICTURE_ODB=$(CLOCK_PICTURE_ODB) CLOCK_PICTURE_DUMP=$(WORK)/clock_tree.txt \
+	openroad -exit -no_init flow/clock_picture.tcl
+	$(PYTHON_EXE) flow/clock_picture.py $(WORK)/clock_tree.txt $(WORK)/clock_tree.png
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS)

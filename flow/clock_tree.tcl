@@ -126,10 +126,11 @@ for {set i 0} {$i < $count} {incr i} {
   puts [format "Clock tap %s at x %.1f um: %d sinks" $name $x $moved]
 }
 
-# The tree builder takes the tap nets, the gated nets and clk_reg, and
-# leaves the trunk as built. It reads the net names as one string split at
-# blanks, so they are joined rather than passed as a Tcl list, whose braces
-# it would keep.
-set tree_nets [join [concat $::clock_tap_nets $::clock_gates [[[$block findBTerm clk_reg] getNet] getName]] " "]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -balance_levels -apply_ndr none -clk_nets $tree_nets]
+# Leaf trees below the taps, the clock gates and clk_reg
+source [file join [file dirname [info script]] leaf_trees.tcl]
+
+# The flow's tree step always runs. With every tree built, it is given a
+# net of its own without loads, which it skips, and the net is removed
+# after the tree (flow/post_cts.tcl).
+clock_net clk_tree_done
+set ::env(CTS_ARGS) [list -clk_nets clk_tree_done]

@@ -86,12 +86,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 override export MATCH_CELL_FOOTPRINT = 0
 
 # Clock tree
-# The trunk and the taps are built ahead of the tree builder, which then
-# makes only the leaf trees. The Liberty fanout limit of 8 binds the tree
-# too. Leaf trees of channels reach some 550 um up and down from the spine,
-# and a buffer every 200 um keeps them to four or five levels.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
+# The trunk, the taps and the leaf trees are built ahead of the flow's tree
+# step (flow/clock_tree.tcl, flow/leaf_trees.tcl), which then adds nothing.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 
 # Timing repair after the tree is left to a POST_CTS_TCL that reads the

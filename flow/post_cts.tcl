@@ -2,13 +2,15 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+odb::dbNet_destroy [$block findNet clk_tree_done]
 set port_net [[$block findBTerm clk_core] getNet]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set pair_master [[ord::get_db] findMaster sg13g2_buf_4]
 
 # Macro clock pairs
 # In each row a buffer between the facing strips of a channel, at the height
 # of their clock pins, clocks both macros of the pair (A_CLK and A_BIST_CLK
-# share its net). It hangs off the channel tap, and the balance below sets
+# share its net). Its four pins and their wire take a sg13g2_buf_4. It hangs off the channel tap, and the balance below sets
 # how far ahead of the registers its pins are.
 set pairs [dict create]
 foreach inst [$block getInsts] {
@@ -41,8 +43,8 @@ dict for {pair iterms} $pairs {
   }
   set net [odb::dbNet_create $block clk_core_macro_$pair]
   $net setSigType CLOCK
-  set inst [odb::dbInst_create $block $buffer_master clk_core_pair_$pair]
-  $inst setLocation [expr {$sum_x / [llength $iterms] - [$buffer_master getWidth] / 2}] \
+  set inst [odb::dbInst_create $block $pair_master clk_core_pair_$pair]
+  $inst setLocation [expr {$sum_x / [llength $iterms] - [$pair_master getWidth] / 2}] \
     [expr {$sum_y / [llength $iterms]}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $tap
@@ -108,17 +110,21 @@ foreach entry $crowded {
 }
 
 # Clock tree balance
-# The tree builder balances each tap net and each gated net on its own. The
-# groups below them (a tap's registers, each clock gate's registers, each
-# macro pair) are brought to one arrival by delay cells at the group's root,
-# with the macro pairs a set offset ahead, which is what makes the macro read
-# path fit the cycle (Yasso-MRC specification, section Macro timing).
-# The estimates carry sign-off's capacitance scaling (flow/set_rc.tcl). On
-# r09 an aim of 0.38 ns here became 0.411 to 0.500 ns on sign-off's
-# parasitics, so the aim is 0.25 ns for 0.28 to 0.37 ns once routed.
-set macro_offset 0.25
+# The leaf trees are built on estimated delays. Here they are measured, and
+# every branch whose sinks arrive close together is brought to one target
+# arrival by delay cells at its root. A branch whose sinks spread wider is
+# split into its loads, so that a whole tap or gated branch that is early
+# takes one cell and not one a leaf. The macro pairs are held a set offset
+# ahead, which is what makes the macro read path fit the cycle (Yasso-MRC
+# specification, section Macro timing). The estimates carry sign-off's
+# capacitance scaling (flow/set_rc.tcl), and on r14 the macro pins' lead on
+# the registers' mean here was within 0.01 ns of sign-off's. The branches
+# end up to 0.1 ns short of the target, and the registers' mean lies a few
+# hundredths under it, so an offset of 0.31 ns gives the pins a lead of
+# about 0.26 to 0.36 ns.
+set ::macro_offset 0.31
 set tolerance 0.04
-
+set ::branch_spread 0.10
 
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
@@ -129,72 +135,64 @@ proc output_net {inst} {
   return "NULL"
 }
 
-# Sinks below a net: register and macro clock pins, and whether a clock
-# gate or a macro lies on the way
-proc sinks_below {net} {
+# Register and macro clock pins at or below a load pin
+proc sinks_of {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || [get_property [pin_of $iterm] is_register_clock]} {
+    return [list $iterm]
+  }
+  set below [output_net $inst]
+  if {$below eq "NULL"} {
+    return {}
+  }
   set sinks {}
-  set mixed 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set inst [$iterm getInst]
-    set library_cell [sta::find_liberty_cell [[$inst getMaster] getName]]
-    if {[[$inst getMaster] isBlock]} {
-      lappend sinks $iterm
-      set mixed 1
-    } elseif {[get_property [pin_of $iterm] is_register_clock]} {
-      lappend sinks $iterm
-    } elseif {$library_cell ne "NULL" && ([$library_cell is_buffer] || [$library_cell is_inverter])} {
-      set below [output_net $inst]
-      if {$below ne "NULL"} {
-        lassign [sinks_below $below] more more_mixed
-        set sinks [concat $sinks $more]
-        set mixed [expr {$mixed || $more_mixed}]
-      }
-    } else {
-      set below [output_net $inst]
-      if {$below ne "NULL"} {
-        set sinks [concat $sinks [lindex [sinks_below $below] 0]]
-      }
-      set mixed 1
+  foreach load [$below getITerms] {
+    if {[$load getIoType] eq "INPUT"} {
+      set sinks [concat $sinks [sinks_of $load]]
     }
   }
-  return [list $sinks $mixed]
+  return $sinks
 }
 
-# Groups under a net, each as {root pin, kind, sinks}. A clock gate, a macro
-# pair buffer and a branch with registers alone each start a group.
-proc clock_groups {net} {
-  set groups {}
+# Arrival at the slow corner that a sink should have at the target
+proc aimed_arrival {iterm} {
+  set arrival [get_property [pin_of $iterm] arrival_max_rise]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set arrival [expr {$arrival + $::macro_offset}]
+  }
+  return $arrival
+}
+
+# Branches below a net, each as {root pin, mean aimed arrival}
+proc branches_below {net} {
+  set branches {}
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
+    set sinks [sinks_of $iterm]
+    if {![llength $sinks]} continue
+    set arrivals [lmap sink $sinks {aimed_arrival $sink}]
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
     set inst [$iterm getInst]
     set library_cell [sta::find_liberty_cell [[$inst getMaster] getName]]
-    if {$inst in $::macro_pair_buffers} {
-      lappend groups [list $iterm macro [lindex [sinks_below [output_net $inst]] 0]]
-    } elseif {[get_property [pin_of $iterm] is_register_clock]} {
-      lappend groups [list $iterm registers [list $iterm]]
-    } elseif {$library_cell ne "NULL" && ([$library_cell is_buffer] || [$library_cell is_inverter])} {
-      # The tree builder's dummy loads drive nothing
-      if {[output_net $inst] eq "NULL"} continue
-      lassign [sinks_below [output_net $inst]] sinks mixed
-      if {$mixed} {
-        set groups [concat $groups [clock_groups [output_net $inst]]]
-      } elseif {[llength $sinks]} {
-        lappend groups [list $iterm registers $sinks]
-      }
+    if {$spread > $::branch_spread && $library_cell ne "NULL" && [$library_cell is_buffer]} {
+      set branches [concat $branches [branches_below [output_net $inst]]]
     } else {
-      lappend groups [list $iterm gated [lindex [sinks_below [output_net $inst]] 0]]
+      lappend branches [list $iterm [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
     }
   }
-  return $groups
+  return $branches
 }
 
-proc mean_arrival {sinks} {
-  set sum 0.0
-  foreach iterm $sinks {
-    set sum [expr {$sum + [get_property [pin_of $iterm] arrival_max_rise]}]
+proc all_branches {} {
+  set branches {}
+  foreach name $::clock_tap_nets {
+    set branches [concat $branches [branches_below [[ord::get_db_block] findNet $name]]]
   }
-  return [expr {$sum / [llength $sinks]}]
+  return $branches
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # Delay cells from the longest, with their delay at the slow corner ahead
@@ -203,40 +201,29 @@ set delay_cells {
   sg13g2_dlygate4sd3_1 0.60
   sg13g2_dlygate4sd2_1 0.30
   sg13g2_dlygate4sd1_1 0.22
-  sg13g2_buf_16 0.10
+  sg13g2_buf_2 0.10
 }
 
-# The latest group sets the target once (a macro pair counting with its
-# offset), and every other group takes the longest cell that does not carry
-# it past the target, until none fits. The groups then lie within about half
-# the shortest cell's delay of the target.
-proc balance_groups {} {
-  set groups {}
-  foreach name $::clock_tap_nets {
-    set groups [concat $groups [clock_groups [[ord::get_db_block] findNet $name]]]
-  }
-  return $groups
-}
-
+# The latest branch sets the target once, and every other branch takes the
+# longest cell that does not carry it past the target, until none fits. The
+# branches then lie within about half the shortest cell's delay of it.
 estimate_parasitics -placement
 set target 0.0
 set latest ""
-foreach group [balance_groups] {
-  lassign $group root kind sinks
-  set want [expr {[mean_arrival $sinks] + ($kind eq "macro" ? $macro_offset : 0.0)}]
-  if {$want > $target} {
-    set target $want
-    set latest [[$root getInst] getName]
+foreach branch [all_branches] {
+  lassign $branch root arrival
+  if {$arrival > $target} {
+    set target $arrival
+    set latest [pin_name $root]
   }
 }
 
 set inserted 0
 for {set round 1} {$round <= 10} {incr round} {
   set changed 0
-  foreach group [balance_groups] {
-    lassign $group root kind sinks
-    set want [expr {$kind eq "macro" ? $target - $macro_offset : $target}]
-    set deficit [expr {$want - [mean_arrival $sinks]}]
+  foreach branch [all_branches] {
+    lassign $branch root arrival
+    set deficit [expr {$target - $arrival}]
     set chosen ""
     foreach {cell delay} $delay_cells {
       if {$delay <= $deficit + $tolerance / 2} {
@@ -260,6 +247,57 @@ if {$changed} {
 }
 puts [format "Clock balance: target %.3f ns from %s, %d delay cells in %d rounds" \
   $target $latest $inserted $round]
+
+# Macro pair trim
+# The delay cells set a branch to within about 0.1 ns, which is coarse for
+# the macro offset, so the delay cell just ahead of each pair buffer takes
+# the type from this list that brings the pair's lead on the registers'
+# mean arrival closest to the aim.
+set macro_aim 0.30
+set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set register_pins {}
+foreach name $::clock_tap_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    foreach sink [sinks_of $iterm] {
+      if {![[[$sink getInst] getMaster] isBlock]} { lappend register_pins [pin_of $sink] }
+    }
+  }
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+set trimmed {}
+foreach inst $::macro_pair_buffers {
+  set driver [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  if {[regexp {^clk_core_delay\d+$} [$driver getName]]} { lappend trimmed [list $inst $driver] }
+}
+set leads [dict create]
+foreach cell $trim_cells {
+  foreach pair $trimmed { [lindex $pair 1] swapMaster [[ord::get_db] findMaster $cell] }
+  estimate_parasitics -placement
+  set mean [mean_arrival $register_pins]
+  foreach pair $trimmed {
+    set pins [lmap sink [sinks_of [[lindex $pair 0] findITerm A]] {pin_of $sink}]
+    dict set leads [[lindex $pair 0] getName] $cell [expr {$mean - [mean_arrival $pins]}]
+  }
+}
+foreach pair $trimmed {
+  lassign $pair inst driver
+  set best ""
+  dict for {cell lead} [dict get $leads [$inst getName]] {
+    if {$best eq "" || abs($lead - $macro_aim) < abs($best_lead - $macro_aim)} {
+      set best $cell
+      set best_lead $lead
+    }
+  }
+  $driver swapMaster [[ord::get_db] findMaster $best]
+  puts [format "Macro pair %s: %s ahead, %.3f ns ahead of the registers' mean" [$inst getName] $best $best_lead]
+}
+estimate_parasitics -placement
+
 
 
 detailed_placement

@@ -30,6 +30,7 @@ proc session {script log} {
 
 set current $::env(REPAIR_IN)
 set converged 0
+set neighbour_files {}
 for {set round 1} {$round <= $rounds + 1} {incr round} {
   set ::env(SPEF_ODB) $current
   set ::env(SPEF_PREFIX) $work/round${round}
@@ -40,7 +41,11 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   set ::env(REPAIR_SPEF_PREFIX) $work/round${round}
   set ::env(REPAIR_OUT) $work/round${round}.odb
   set ::env(REPAIR_REPORT_ONLY) [expr {$round > $rounds}]
+  set ::env(REPAIR_NEIGHBOURS) $work/round${round}_neighbours.txt
+  set ::env(REPAIR_ATTEMPTS) $attempts
+  file delete -force $::env(REPAIR_NEIGHBOURS)
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    set ::env(REPAIR_ATTEMPT) $attempt
     file delete -force $work/round${round}.odb $work/round${round}.odb.unchanged $work/round${round}.odb.retry
     session route_repair_round.tcl $work/round${round}_attempt${attempt}.log
     if {![file exists $work/round${round}.odb.retry]} break
@@ -61,6 +66,9 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     error "route_repair: round $round wrote no database"
   }
   set current $work/round${round}.odb
+  if {[file exists $::env(REPAIR_NEIGHBOURS)]} {
+    lappend neighbour_files $::env(REPAIR_NEIGHBOURS)
+  }
 }
 
 if {$converged} {
@@ -69,4 +77,16 @@ if {$converged} {
   puts "route_repair: stopped after $rounds rounds of repair, the last round's figures are as repaired"
 }
 file copy -force $current $::env(REPAIR_RESULT)
+
+# Held nets that the rounds routed again, for the untouched-net check
+set neighbours [dict create]
+foreach path $neighbour_files {
+  set channel [open $path]
+  foreach name [split [string trim [read $channel]] \n] { dict set neighbours $name 1 }
+  close $channel
+}
+set channel [open $::env(REPAIR_RESULT).neighbours w]
+foreach name [lsort [dict keys $neighbours]] { puts $channel $name }
+close $channel
+puts "route_repair: [dict size $neighbours] held nets routed again with the changed nets"
 puts "route_repair: done in [expr {[clock seconds] - $started}] s"

@@ -10,9 +10,10 @@
 # net is held as special wiring (flow/patch_route.tcl), and their new wires
 # are copied back by name. A round that finds nothing to repair writes
 # REPAIR_OUT.unchanged and no database. A round whose patch route leaves
-# violations adds the nets that it changed there to REPAIR_BLOCKED, writes
-# REPAIR_OUT.retry and no database, and runs again with those nets kept as
-# routed.
+# violations writes REPAIR_OUT.retry and no database, and runs again. In
+# the next attempt the held nets at the markers are routed again too
+# (REPAIR_NEIGHBOURS), or, from the last two attempts on, the nets that it
+# changed there are kept as routed (REPAIR_BLOCKED).
 
 set started [clock seconds]
 set round $::env(REPAIR_ROUND)
@@ -133,6 +134,23 @@ if {[file exists $blocked_file]} {
   close $channel
 }
 puts "$tag: [dict size $blocked] nets kept as routed"
+
+# Neighbours routed again
+# Where the router could not join a changed net at an unchanged pin with
+# its neighbours held (r14: five scan inputs left under the hold margin,
+# design review F17), the held nets at the markers are routed again with the
+# changed nets. The untouched-net check counts them as touched.
+set neighbours_file $::env(REPAIR_NEIGHBOURS)
+set neighbours [dict create]
+if {[file exists $neighbours_file]} {
+  set channel [open $neighbours_file]
+  foreach name [split [string trim [read $channel]] \n] {
+    if {[$block findNet $name] eq "NULL"} { error "$tag: no net $name to route again" }
+    dict set neighbours $name 1
+  }
+  close $channel
+}
+puts "$tag: [dict size $neighbours] held nets routed again with the changed nets"
 
 # Repair
 # Nets that the repair changes are timed on placement estimates until they
@@ -329,7 +347,8 @@ set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net] ||
+                     ([dict exists $neighbours $name] && ![dict exists $blocked $name])}]
   foreach iterm [$net getITerms] {
     if {$changed} break
     set changed [dict exists $changed_cells [[$iterm getInst] getName]]
@@ -454,10 +473,30 @@ if {$violations} {
   if {![dict size $found]} {
     error "$tag: $violations router violations in the patch route and no changed net at them, see $patch/reroute_drc.rpt"
   }
-  set channel [open $blocked_file a]
-  foreach name [dict keys $found] { puts $channel $name }
-  close $channel
-  puts "$tag: $violations router violations, [dict size $found] nets kept as routed from now on: [join [dict keys $found] {, }]"
+
+  # Held signal nets at the markers, routed again in the next attempt
+  set held_at [dict create]
+  foreach {- sources} [regexp -all -inline {srcs: ([^\n]*)} $report] {
+    foreach source [split [string trim $sources]] {
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [dict exists $touched_names $name] || [$net isSpecial] ||
+          [$net getSigType] ne "SIGNAL" || [dict exists $blocked $name]} continue
+      dict set held_at $name 1
+    }
+  }
+  if {[dict size $held_at] && $::env(REPAIR_ATTEMPT) <= $::env(REPAIR_ATTEMPTS) - 2} {
+    set channel [open $neighbours_file a]
+    foreach name [dict keys $held_at] { puts $channel $name }
+    close $channel
+    puts "$tag: $violations router violations, [dict size $held_at] held nets there routed again from now on: [join [dict keys $held_at] {, }]"
+  } else {
+    set channel [open $blocked_file a]
+    foreach name [dict keys $found] { puts $channel $name }
+    close $channel
+    puts "$tag: $violations router violations, [dict size $found] nets kept as routed from now on: [join [dict keys $found] {, }]"
+  }
   close [open $::env(REPAIR_OUT).retry w]
   exit
 }

@@ -2,10 +2,12 @@
 #
 # Compares the routed database ahead of the repair (UNTOUCHED_BEFORE) with
 # the one after it (UNTOUCHED_AFTER). A net is touched when its pins
-# changed, when it is new, or when one of its cells is new, resized or
-# moved. Every other signal net must keep its wire to the last word of the
-# database's encoding, and every supply net its special wiring. Prints one
-# PASS or FAIL line an item and exits 1 on any FAIL.
+# changed, when it is new, when one of its cells is new, resized or moved,
+# or when the repair routed it again as a neighbour of a changed net (the
+# list in UNTOUCHED_NEIGHBOURS, which the repair writes beside its
+# database). Every other signal net must keep its wire to the last word of
+# the database's encoding, and every supply net its special wiring. Prints
+# one PASS or FAIL line an item and exits 1 on any FAIL.
 
 set ::check_name check_untouched
 source [file join [file dirname [info script]] check_common.tcl]
@@ -56,6 +58,19 @@ proc cell_state {inst} {
 set before [load $::env(UNTOUCHED_BEFORE)]
 set after [load $::env(UNTOUCHED_AFTER)]
 
+set neighbours_file [expr {[info exists ::env(UNTOUCHED_NEIGHBOURS)] ? $::env(UNTOUCHED_NEIGHBOURS) : ""}]
+if {$neighbours_file eq "" || ![file exists $neighbours_file]} {
+  error "check_untouched: no list of nets routed again at '$neighbours_file' (set UNTOUCHED_NEIGHBOURS)"
+}
+set neighbours [dict create]
+set channel [open $neighbours_file]
+foreach name [split [string trim [read $channel]] \n] {
+  if {$name eq ""} continue
+  if {[$after findNet $name] eq "NULL"} { error "check_untouched: $neighbours_file names no net of the database: $name" }
+  dict set neighbours $name 1
+}
+close $channel
+
 # Cells
 set cells [dict create]
 foreach inst [$before getInsts] { dict set cells [$inst getName] [cell_state $inst] }
@@ -104,7 +119,7 @@ foreach net [$after getNets] {
     }
     continue
   }
-  set is_touched [expr {[net_pins $net] ne [net_pins $old]}]
+  set is_touched [expr {[net_pins $net] ne [net_pins $old] || [dict exists $neighbours $name]}]
   foreach iterm [$net getITerms] {
     if {$is_touched} break
     set is_touched [dict exists $changed_cells [[$iterm getInst] getName]]
@@ -124,7 +139,7 @@ foreach net [$before getNets] {
 }
 
 puts "note untouched: cells $added added, $removed_cells removed, $resized resized, $moved moved;\
-  nets $touched touched ($rerouted with new wires), $new_nets new, $removed_nets removed"
+  nets $touched touched ($rerouted with new wires, [dict size $neighbours] of them neighbours routed again), $new_nets new, $removed_nets removed"
 judge untouched [expr {[llength $changed] == 0}] \
   "[llength $changed] of $compared nets that the repair did not touch have other wires[expr {[llength $changed] ? ": [join [lrange [lsort $changed] 0 19] {, }]" : ""}]"
 judge supply [expr {[llength $supply_changed] == 0}] \
