@@ -610,7 +610,7 @@ views-margins: $(VIEW_FILES)
 # On a clean checkout make gds builds every stage, otherwise the stamps rerun
 # what changed. A stage that fails there is tried again by the views.
 SIGNOFF_CONFIG := signoff/yasso_mrc.toml
-SIGNOFF_STEPS := gds signoff-run macro-hold power-groups power-groups-bad clock-buffers \
+SIGNOFF_STEPS := gds signoff-run macro-hold power-groups power-groups-bad clock-buffers clock-power clock-power-bad \
 	check-floorplan check-floorplan-bad check-clock check-clock-bad check-trunk check-trunk-bad \
 	check-untouched check-untouched-bad \
 	sim-scan sim-scan-bad sim-mbist sim-mbist-bad sim-four-state sim-four-state-bad \
