@@ -472,19 +472,25 @@ replaces them gave F15 to F18.
        The router picks those pins' access afresh, and it found no legal
        one beside the held shapes, although the routed wires had one.
      - medium
-     - The nets at the markers are kept as routed and the round runs again,
-       so that the repair works round them. Moving the cell of the blocked
-       pin, so that its neighbour would be routed again too, was tried on
-       r14's database, and both moved cells met markers again. Leaving the
-       changed nets their wires for the router to mend left the same
-       markers, since it routed them again whole. Five of the kept
-       nets (``port_mask_flat`` 673, 674, 1093, 1168 and 1169) run from a
-       mask register's output straight into the next register's scan input
-       (``SCD``), so no delay cell can go on those shift paths.
-     - sign-off ``slack`` on r14: hold at fast is +0.066 ns at
-       ``u_config/g_mask[58]`` ``mask_q[1]`` ``SCD``, in every mode, and
-       four more such pins are under the flow's 0.08 ns
-     - open
+     - The held signal nets at the markers are routed again with the
+       changed nets in the next attempt, and the untouched-net check counts
+       them as touched from the list that the repair writes. Only from the
+       last two attempts on, or where a marker has no held signal net (a
+       supply rail, a cell), are the changed nets there kept as routed.
+       Before that, moving the cell of the blocked pin and leaving the
+       changed nets their wires were tried on r14's database, and both met
+       the same markers again. Five of r14's kept nets (``port_mask_flat``
+       673, 674, 1093, 1168 and 1169) run from a mask register's output
+       straight into the next register's scan input (``SCD``), so no delay
+       cell can go on those shift paths while they are kept. On a copy of
+       r14's trunk database the new repair routed 6 held nets again, kept 2
+       nets at a VDD short and at a cell, and left one of the five,
+       ``g_mask[85]`` ``mask_q[1]`` at +0.078 ns.
+     - the untouched-net check, which counts the neighbours; sign-off
+       ``slack`` on r15: 4 held nets routed again, none kept as routed, and
+       hold at fast +0.082 ns in every mode (r14: +0.066 ns at
+       ``u_config/g_mask[58]`` ``mask_q[1]`` ``SCD``)
+     - closed
    * - F18
      - The first record run of r14 failed sign-off's routing check on 83
        markers, all at the 29 new delay cells and one antenna diode. The
@@ -619,3 +625,67 @@ inside the design.
      - Caught by ``test=config``. It writes every unmapped address up to
        0x1FF and every mapped one with bit 9, 10 or 11 added, then reads back
        the whole map.
+
+Leaf clock trees of release 1.3
+-------------------------------
+
+Release 1.3 builds the trees below the taps with its own script
+(``flow/leaf_trees.tcl``) to cut the clock network's power. The trial runs
+at the tree stage on r14's placement gave F19 to F22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F19
+     - The first trees were built below each clock gate with no limit on
+       the gate's own load. ``u_input/u_header_gate`` then drove five
+       ``sg13g2_buf_8`` across its 272 registers, its output slew was
+       1.79 ns at slow, and its branch came 1.5 ns late. The balance took
+       that branch as its target and added 509 delay cells.
+     - high
+     - A tree is grouped further until its root can drive what is left at
+       the same load per unit of drive as the tree's buffers, with a clock
+       gate counted as the smallest buffer and the ``clk_reg`` port as its
+       ``sg13g2_buf_4`` driver.
+     - the tree stage's log and sign-off ``electrical`` and ``clocks`` on
+       r15
+     - closed
+   * - F20
+     - The balance of release 1.2 put a delay cell at the root of every
+       branch that held registers alone. In the new trees the clock gates
+       sit inside every tap's tree, so each leaf buffer became such a
+       branch, and one early tap would take one cell for each of its leaves.
+     - medium
+     - A branch whose sinks arrive within 0.1 ns of each other is balanced
+       as a whole, and only a wider one is split into its loads.
+     - the tree stage's log (108 delay cells on r14's placement, against
+       288 in r14)
+     - closed
+   * - F21
+     - The balance's delay figures were measured ahead of a clock gate. Ahead
+       of a macro pair's ``sg13g2_buf_16``, with 17 fF of input, the cells
+       ran about 0.1 ns slower, and the pairs' lead on the registers' mean
+       came out 0.18 to 0.36 ns at slow, under the 0.2 ns of the target.
+     - medium
+     - The pair buffer is a ``sg13g2_buf_4``, sized to its four pins, and
+       the delay cell just ahead of each pair takes the type that brings
+       the pair closest to a 0.30 ns lead.
+     - ``make check-clock`` on sign-off's parasitics of r15
+     - closed
+   * - F22
+     - The flow's tree step always runs, and given the trunk net it took the
+       two centre buffers as sinks and buffered the trunk again.
+     - medium
+     - It is given a net of its own without loads, which it skips, and the
+       step after the tree removes that net.
+     - the tree stage's log (CTS-0083) and ``make clock-buffers`` (9 trunk
+       cells)
+     - closed
+

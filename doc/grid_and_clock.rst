@@ -6,7 +6,7 @@ the die edge. Sixteen SRAM strips stand in two rows, with a 325 um spine
 between them, four channels and a 60 um middle gap. The grid and the clock
 trunk are both built around that floorplan. This note gives what a chip
 integrator needs from them. Every figure names the run that measured it.
-Run r13 is the signed-off layout of release 1.1 that the hand-off views are
+Run r15 is the signed-off layout of release 1.3 that the hand-off views are
 built from. The grid has not changed since r05 apart from the ring
 openings and supply pins of r13, so its other shapes are the same in every
 run named here.
@@ -148,27 +148,75 @@ along the spine to six tap buffers, which in r07 stand at these points.
      - 2681.3
      - resolution, counters, result registers
 
-The tree builder makes the leaf trees below the taps, with at most eight
-sinks per buffer and a buffer every 200 um. Clock nets route on Metal4 and
-Metal5. Every clock net above the leaves, 813 of the 1,680 clock nets in
-r12, carries the rule ``clock_double`` of twice the minimum width and
-spacing (0.40 um and 0.42 um on Metal2 to Metal5), for the same 15-year
-life as the grid. The leaf nets keep the default rule. Near every pin the
-router tapers the rule to the minimum width, mostly on a Metal2 piece of 1
-to 2.3 um between the pin's via and the wide wire. A stage after the
-detailed route widens those pieces wherever the kit's spacing allows (0.21
-um, 0.24 um along a parallel run over 1 um) and fills the gap to a close
-piece of the same net. Where only another signal net stands in the way, the piece is widened
-anyway and that net is routed again while the clock nets are held. In
-r14, 805 of the 813 nets above the leaves are double width over their
-whole length, and 8 keep a narrow piece (``make check-trunk``, run record
-r14). This is open.
+Leaf trees
+~~~~~~~~~~
 
-In r14 the two trees hold 1,890 cells (``make clock-buffers``): 1,414
-``sg13g2_buf_16``, 141 clock gates (``sg13g2_slgcp_1``), 164 delay cells
-for balancing and 212 dummy loads of the tree builder, the rest small
-buffers and inverters. The ``clk_core`` tree is 13 cells deep at most. ``clk_reg`` has its
-own small tree in the north-east corner, under its pin at x = 2534.88 um.
+The trees below the six taps, below each of the 141 clock gates and below
+the ``clk_reg`` port are built by the flow's own script
+(``flow/leaf_trees.tcl``) ahead of the flow's tree step, which then adds
+nothing. The trunk, root, centre and tap buffers stay ``sg13g2_buf_16`` as
+the floorplan places them. The leaf trees are built for power. Most of the
+tree's power goes into the leaves, which switch every cycle, so the plan is
+to have as few leaf buffers as the fanout limit allows, each as small as its
+load allows, and no cell that only balances.
+
+Each tree is built from its sinks upwards. The sinks are cut in halves
+across the longer side of their box until every group holds at most eight,
+the Liberty fanout limit, and each group gets a buffer at its centre. The
+buffer is sized to the group's pins and an estimate of its wire (0.2 fF/um
+of Steiner length), at most 24 fF per unit of drive, from ``sg13g2_buf_1``
+to ``buf_16``. That gives about 0.17 ns of slew at slow whatever the size,
+so buffers on one level have about the same delay. The buffers are grouped
+again in the same way until the root can drive what is left, at most eight
+loads (six on a channel tap, which keeps two for its macro pairs) within
+the root's own drive. For example, channel 3's 803 sinks take 101 leaf
+buffers, 13 above them, 2 above those, and one more that the tap's long
+wire asks for.
+
+A clock gate's branch is built first, and the gate then joins the level of
+the tap's tree whose estimated delay its own subtree matches, so that gated
+and free registers arrive close together. A gate drives like the smallest
+buffer, so a gate with 272 registers drives a few buffers near it rather
+than the whole branch (design review F19).
+
+The step after the tree (``flow/post_cts.tcl``) measures the arrivals on
+the flow's estimates and brings every branch to the latest branch's
+arrival with delay cells at its root. A branch whose sinks arrive within
+0.1 ns of each other is balanced as a whole, so a tap or a gated branch
+that is early takes one cell and not one per leaf (F20). There are no
+dummy loads.
+
+Trunk width
+~~~~~~~~~~~
+
+Clock nets route on Metal4 and Metal5. Every clock net above the leaves,
+487 of the 1,213 clock nets in r15 (r14: 813 of 1,680), carries the rule
+``clock_double`` of twice the minimum width and spacing (0.40 um and
+0.42 um on Metal2 to Metal5), for the same 15-year life as the grid. The
+leaf nets keep the default rule. Near every pin the router tapers the rule
+to the minimum width, mostly on a Metal2 piece of 1 to 2.3 um between the
+pin's via and the wide wire. A stage after the detailed route widens those
+pieces wherever the kit's spacing allows (0.21 um, 0.24 um along a
+parallel run over 1 um) and fills the gap to a close piece of the same net.
+Where only another signal net stands in the way, the piece is widened
+anyway and that net is routed again while the clock nets are held. If that
+route leaves markers, the clock pieces at them go back to the default
+width and the route runs again. When markers are still left, every such
+neighbour keeps its old wire and only the pieces widened in place stay.
+That last case is what r15 met: its routes left 17, 5, 3 and 3 markers, so
+the 194 neighbours kept their wires, and 432 of the 487 nets above the
+leaves are double width over their whole length (``make check-trunk``, run
+record r15; r14: 805 of 813). This is open.
+
+In r15 the two trees hold 1,211 cells (``make clock-buffers``; r14: 1,890):
+462 ``sg13g2_buf_2``, 456 ``buf_4``, 73 ``buf_8``, 23 ``buf_16`` (9 of
+them the trunk), one ``buf_1``, 141 clock gates (``sg13g2_slgcp_1``) and
+55 delay cells, with no dummy loads. 108 of the cells, 53 small buffers and
+the 55 delay cells, are the balance's. The ``clk_core`` tree is 9 cells
+deep at most (r14: 13). ``clk_reg`` has a tree of two levels of its own
+in the north-east corner under its pin at x = 2534.88 um, two buffers on
+the port net (one ``sg13g2_buf_8``, one ``buf_2``) and 11 ``sg13g2_buf_2``
+leaf buffers.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,7 +226,7 @@ derates on sign-off's SPEFs, which scale the capacitance by 1.12 at slow and
 0.88 at fast. Its own nominal extraction read r07's slow skew 0.2 ns low
 (design review F10), so it no longer has one. The targets are insertion at
 most 3.0 ns and skew within 0.6 ns over every sink, the 32 macro clock pins
-included. These are the figures of r13.
+included. These are the figures of r15, with r14's tree beside them.
 
 .. list-table::
    :header-rows: 1
@@ -187,23 +235,32 @@ included. These are the figures of r13.
      - Insertion (latest sink)
      - Skew over 5,155 sinks
      - Mean register arrival
+     - r14 insertion / skew
    * - slow
-     - 2.247 ns
-     - 0.510 ns
-     - 2.095 ns
+     - 1.850 ns
+     - 0.575 ns
+     - 1.670 ns
+     - 2.269 / 0.527 ns
    * - typ
-     - 1.482 ns
-     - 0.341 ns
-     - 1.376 ns
+     - 1.192 ns
+     - 0.368 ns
+     - 1.081 ns
+     - 1.496 / 0.347 ns
    * - fast
-     - 1.035 ns
-     - 0.242 ns
-     - 0.963 ns
+     - 0.813 ns
+     - 0.246 ns
+     - 0.740 ns
+     - 1.044 / 0.246 ns
 
-On ``clk_reg`` the insertion is 0.461, 0.297 and 0.206 ns and the skew
-0.040, 0.027 and 0.019 ns at slow, typ and fast.
+The new trees take 0.42 ns off the insertion at slow. The skew at slow is
+set by the macro pins, which lead the registers by up to 0.395 ns, and by
+the registers' own spread of 0.362 ns. It is 0.048 ns over r14's, which
+release 1.3 was to keep, and this is open (run record r15).
 
-The port budgets count from the mean register arrival in the last column,
+On ``clk_reg`` the insertion is 0.447, 0.275 and 0.177 ns and the skew
+0.068, 0.041 and 0.024 ns at slow, typ and fast.
+
+The port budgets count from the mean register arrival in the fourth column,
 which sign-off reads too. The Liberty models carry the clock's insertion in
 their arcs, so a top does not add it again.
 
@@ -213,26 +270,31 @@ Macro clock offset
 The macro leaf nets leave the tree one level early, so the SRAM clock pins
 run ahead of the registers' mean arrival. That gives the SRAM read path its
 margin at the slow corner. The target is 0.2 to 0.4 ns early at slow, and
-no later than the registers at fast. The tree balance aims at 0.25 ns on
-the flow's scaled estimates, and routing adds about 0.05 ns.
+no later than the registers at fast. Each pair of facing macros in a row of
+a channel is clocked by one ``sg13g2_buf_4`` between them, which hangs off
+the channel's tap behind delay cells. The balance first brings each pair
+0.31 ns ahead of its target, in the cells' steps of about 0.1 ns, and the
+delay cell just ahead of each pair buffer then takes the type from a list
+of five that brings the pair closest to 0.30 ns ahead of the registers'
+mean (design review F21). On r14 the lead at this step was within 0.01 ns
+of sign-off's. In r15 it was 0.28 to 0.35 ns at the tree stage.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - r13
-     - r12
+     - r15
+     - r14
      - r09 (aim 0.38 ns)
    * - slow
-     - 0.287 to 0.358 ns early
-     - 0.292 to 0.364 ns early
+     - 0.259 to 0.395 ns early
+     - 0.292 to 0.362 ns early
      - 0.411 to 0.500 ns early (over target)
    * - fast
-     - 0.151 to 0.170 ns early
-     - 0.164 to 0.173 ns early
+     - 0.082 to 0.173 ns early
+     - 0.163 to 0.174 ns early
      - 0.191 to 0.257 ns early
 
-The earlier macro clocks of r09 set its slow skew of 0.674 ns. With the
-lower aim, the hold at the macro address pins has less room. It was
-+0.001 ns at fast on r12, and is +0.088 ns on r13, where hold is repaired
-once more on the extracted routes (``make macro-hold``).
+Channel 1's two pairs lead most, at 0.395 ns, and set the skew at slow.
+Hold at the macro pins keeps the flow's 0.08 ns at fast in every group
+(worst ``A_WEN`` and ``A_REN`` at +0.082 ns, ``make macro-hold``).

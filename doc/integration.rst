@@ -7,8 +7,8 @@ edge, the replicator on the east edge, the register port, clocks and resets
 on the north edge and the test pins on the south edge. The supply enters at
 ten TopMetal2 pins per rail along the north and south edges. This note
 gives what a chip team needs to place, connect, time and test the block.
-The views of release 1.2 are built from run r14, and the port budgets, port
-hold margins and scan chain lengths below are r14's. The grid and the clock tree are
+The views of release 1.3 are built from run r15, and the port budgets, port
+hold margins and scan chain lengths below are r15's. The grid and the clock tree are
 described in Yasso-MRC power grid and clock trunks, and the behaviour at
 the ports in Yasso-MRC interface.
 
@@ -199,7 +199,7 @@ with a helper of the sign-off command, which a chip team does not have. The
 SDC views have it resolved to numbers, one file per mode and corner. Each
 budget counts from one reference register whose arrival is nearest the
 mean, at its late arrival for a maximum delay and its early arrival for a
-minimum delay. For r14 these are:
+minimum delay. For r15 these are:
 
 .. list-table::
    :header-rows: 1
@@ -209,30 +209,30 @@ minimum delay. For r14 these are:
      - ``clk_core``, late / early (mbist)
      - ``clk_reg``, late / early
    * - slow
-     - 2.2106 / 2.0000 ns
-     - 2.2105 / 2.0000 ns
-     - 0.4573 / 0.4137 ns
+     - 1.7531 / 1.5861 ns
+     - 1.7494 / 1.5828 ns
+     - 0.4336 / 0.3923 ns
    * - typ
-     - 1.4553 / 1.3167 ns
-     - 1.4558 / 1.3172 ns
-     - 0.2937 / 0.2657 ns
+     - 1.1353 / 1.0272 ns
+     - 1.1338 / 1.0258 ns
+     - 0.2675 / 0.2420 ns
    * - fast
-     - 1.0208 / 0.9236 ns
-     - 1.0217 / 0.9244 ns
-     - 0.2046 / 0.1851 ns
+     - 0.7769 / 0.7029 ns
+     - 0.7767 / 0.7027 ns
+     - 0.1745 / 0.1578 ns
 
-For example, the parser's 3.6 ns becomes ``set_input_delay -max 5.8106``
+For example, the parser's 3.6 ns becomes ``set_input_delay -max 5.3531``
 on ``clk_core`` in ``yasso_mrc_func_slow.sdc``, and the replicator's 4.0 ns
-becomes ``set_output_delay -max 1.7894``. The shift mode uses the func
+becomes ``set_output_delay -max 2.2469``. The shift mode uses the func
 figures. Read on the timing netlist with the same corner's SPEF, every one
 of the nine SDC views gives the source constraints' worst setup and hold
-slack within 0.1 ps (``make views`` on r14).
+slack within 0.1 ps (``make views`` on r15).
 
 Hold margin at the ports
 ------------------------
 
 The table gives the worst hold slack of each port group at the fast corner
-on r14, with sign-off's parasitics and the SDC views, so with the 0 ns
+on r15, with sign-off's parasitics and the SDC views, so with the 0 ns
 minimum delays and the 0.05 ns hold uncertainty already counted. An input
 group with slack ``s`` still holds if its data changes up to ``s`` before
 the mean clock arrival. An output group with slack ``s`` meets a receiver
@@ -247,40 +247,40 @@ that asks up to ``s`` of hold beyond the 0.05 ns.
      - mbist
      - Worst port
    * - parser inputs
-     - 0.218 ns
-     - 0.218 ns
-     - 0.219 ns
-     - ``hdr_meta[11]``
+     - 0.244 ns
+     - 0.244 ns
+     - 0.244 ns
+     - ``hdr_data[223]``
    * - ``hdr_ready``
-     - 0.224 ns
-     - 0.224 ns
-     - 0.223 ns
+     - 0.326 ns
+     - 0.326 ns
+     - 0.326 ns
      -
    * - replicator outputs
-     - 0.146 ns
-     - 0.146 ns
-     - 0.145 ns
-     - ``res_match[16]``
+     - 0.151 ns
+     - 0.151 ns
+     - 0.151 ns
+     - ``res_count[3]``
    * - register inputs
-     - 0.144 ns
-     - 0.144 ns
-     - 0.144 ns
-     - ``reg_wdata[5]``
+     - 0.128 ns
+     - 0.128 ns
+     - 0.128 ns
+     - ``reg_wdata[0]``
    * - register outputs
-     - 0.199 ns
-     - 0.199 ns
-     - 0.199 ns
-     - ``reg_ack``
+     - 0.203 ns
+     - 0.203 ns
+     - 0.203 ns
+     - ``reg_rdata[1]``
    * - test inputs
-     - 0.126 ns
-     - 0.126 ns
-     - 0.127 ns
+     - 0.087 ns
+     - 0.087 ns
+     - 0.087 ns
      - ``scan_in[3]``
    * - test outputs
-     - 0.271 ns
-     - 0.271 ns
-     - 0.270 ns
-     - ``scan_out[6]``
+     - 0.258 ns
+     - 0.258 ns
+     - 0.258 ns
+     - ``scan_out[5]``
 
 The resets have no hold check. ``make views-margins`` writes this table at
 the slow and fast corners, with setup too.
@@ -299,7 +299,7 @@ writes an SRAM. There are eight chains from ``scan_in[k]`` to
 
    * - Chains
      - Clock
-     - Length (r14 netlist)
+     - Length (r15 netlist)
    * - 0
      - ``clk_core``
      - 731 flops
@@ -327,7 +327,7 @@ Memory BIST runs March C- on all sixteen SRAMs at the functional clock:
    ``hdr_ready`` rises. The tables are overwritten, so the host must write
    every rule again before enabling it.
 
-The scan shift and BIST simulations pass on the r14 netlist (``make
+The scan shift and BIST simulations pass on the r15 netlist (``make
 sim-scan``, ``make sim-mbist``), and the BIST fails as it should with the
 faulty SRAM model.
 
@@ -486,17 +486,17 @@ no arcs, because the func SDC holds them by case analysis.
 What is estimated or open
 -------------------------
 
-These items come from run r14.
+These items come from run r15.
 
-* Hold at five scan inputs (``SCD`` of mask registers in ``u_config``) is
-  +0.066 to +0.078 ns at the fast corner, the block's worst hold, under the
-  flow's 0.08 ns margin. Every macro pin group keeps it (+0.082 ns or
-  more).
-* The clock trunk rule is not kept on 8 of the 813 nets above the leaves,
+* The clock skew at slow is 0.575 ns over every sink, the macro pins
+  included, within 0.6 ns but 0.048 ns over release 1.2's 0.527 ns. The
+  insertion is 0.42 ns shorter than in release 1.2, so the port budgets
+  above moved by as much.
+* The clock trunk rule is not kept on 55 of the 487 nets above the leaves,
   each on a Metal2 piece near a buffer pin.
 * IR drop and current density rest on the SRAM's LEF abstract and on the
   typical corner's power, so they are estimates inside the macros. One
-  Metal1 rail is at 0.924 of the allowed current density.
+  Metal1 rail is at 0.677 of the allowed current density.
 * The timing models give setup and hold at one stated transition per
   corner and take the clock pins as an ideal edge (see Timing models).
 * The LEF gives no metal area inside the block for the antenna check at

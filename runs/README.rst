@@ -30,6 +30,11 @@ The repository holds no tags.
      - r14
      - SIGNOFF PASS with the release bars
      - same ``6_final.odb`` (run record r14)
+   * - 1.3
+     - 6810947
+     - r15
+     - SIGNOFF PASS with the release bars
+     - started, run record r15
 
 Run table
 ---------
@@ -191,3 +196,13 @@ the run did not reach that stage. Each run has a record beside this file.
      - 0 (kit deck)
      - 766,940
      - 38,344 without fill
+   * - r15 release 1.3, leaf clock trees sized to their loads
+     - 0ac22dc / b4e2b96
+     - GDS, full sign-off with the release bars: SIGNOFF PASS
+     - +0.227 sign-off (func, slow)
+     - 0
+     - +0.082 sign-off (fast)
+     - 0
+     - 0 (kit deck)
+     - 712,147
+     - 37,601 without fill (sign-off count)
