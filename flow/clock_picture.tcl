@@ -1,19 +1,9 @@
 # Clock cells and driver-to-load wires of a database, for the clock tree picture
 
-set odb_file [expr {[info exists ::env(CLOCK_PICTURE_ODB)] ? $::env(CLOCK_PICTURE_ODB) : ""}]
-if {$odb_file eq "" || ![file exists $odb_file]} {
-  error "no database at '$odb_file' (set CLOCK_PICTURE_ODB)"
-}
-set views $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-read_liberty $views/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $views/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
-read_db $odb_file
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. scripts clock_walk.tcl]
+set odb_file [input_path CLOCK_PICTURE_ODB exists database]
+set block [read_design $odb_file $views/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-
-foreach cell [all_registers -cells] {
-  set register_master([get_property $cell ref_name]) 1
-}
 
 proc microns {value} {
   return [format %.3f [expr {$value / $::dbu}]]
@@ -51,50 +41,28 @@ proc cell_kind {name master} {
   return other
 }
 
-# Depth-first walk from the clock ports, as in the clock buffer report. A
-# cell reached again at a lower level is walked again, so that every cell
-# and net keeps the lowest level.
-proc walk {clock net level path} {
-  if {[info exists ::net_level([$net getName])] && $::net_level([$net getName]) <= $level - 1} return
-  set ::net_level([$net getName]) [expr {$level - 1}]
-  set ::net_clock([$net getName]) $clock
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    set master [$inst getMaster]
-    set outputs {}
-    set has_output 0
-    foreach output [$inst getITerms] {
-      if {[$output getIoType] ne "OUTPUT"} continue
-      set has_output 1
-      if {[$output getNet] ne "NULL"} { lappend outputs [$output getNet] }
-    }
-    if {[$master isBlock] || [info exists ::register_master([$master getName])] || !$has_output} continue
-    if {$name in $path} {
-      error "clock loop on $clock: [join [concat $path [list $name]] { -> }]"
-    }
-    if {[info exists ::level($name)] && $::level($name) <= $level} continue
-    set ::level($name) $level
-    set ::cell_clock($name) $clock
-    set ::cell_master($name) [$master getName]
-    if {![llength $outputs]} { set ::dummy_load($name) 1 }
-    foreach output $outputs {
-      walk $clock $output [expr {$level + 1}] [concat $path [list $name]]
-    }
-  }
-}
-
-set clock_ports {clk_core clk_reg}
+# Lowest level of every cell and net over both clocks, the first clock
+# taking a tie. Every net carries its driver's level (0 for the port net).
+walk_clock_ports $block
 foreach clock $clock_ports {
-  set bterm [$block findBTerm $clock]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    error "clock port $clock missing or unconnected"
+  set port_net [[[$block findBTerm $clock] getNet] getName]
+  set net_level($port_net) 0
+  set net_clock($port_net) $clock
+  foreach key [array names level $clock,*] {
+    set name [string range $key [string length $clock,] end]
+    if {[info exists cell_level($name)] && $cell_level($name) <= $level($key)} continue
+    set cell_level($name) $level($key)
+    set cell_clock($name) $clock
   }
-  walk $clock [$bterm getNet] 1 {}
 }
-if {![array size level]} {
+if {![array size cell_level]} {
   error "no clock cells found below $clock_ports"
+}
+foreach name [array names cell_level] {
+  foreach output $driven($name) {
+    set net_level([[$output getNet] getName]) $cell_level($name)
+    set net_clock([[$output getNet] getName]) $cell_clock($name)
+  }
 }
 
 # Dump, in microns
@@ -110,16 +78,16 @@ foreach inst [$block getInsts] {
   incr macros
 }
 
-foreach name [lsort [array names level]] {
+foreach name [lsort [array names cell_level]] {
   set box [[$block findInst $name] getBBox]
-  set kind [cell_kind $name $cell_master($name)]
-  puts $out "cell $cell_clock($name) $level($name) $kind $cell_master($name) $name\
+  set kind [cell_kind $name $master($name)]
+  puts $out "cell $cell_clock($name) $cell_level($name) $kind $master($name) $name\
     [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]"
   incr cells($kind)
 }
 
 # A wire to a register or macro pin is a leaf wire, one to a clock cell a
-# tree wire. Every net carries its driver's level (0 for the port net).
+# tree wire.
 foreach name [lsort [array names net_level]] {
   set net [$block findNet $name]
   set depth $net_level($name)
@@ -133,7 +101,7 @@ foreach name [lsort [array names net_level]] {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set load [[$iterm getInst] getName]
-    set kind [expr {[info exists level($load)] ? "tree" : "leaf"}]
+    set kind [expr {[info exists cell_level($load)] ? "tree" : "leaf"}]
     lassign [pin_point $iterm] x y
     puts $out "wire $net_clock($name) $depth $kind $name $driver_x $driver_y $x $y"
     incr wires($kind)
@@ -147,7 +115,7 @@ foreach name [lsort [array names net_level]] {
 }
 close $out
 
-puts "Clock picture: $macros macros, [array size level] clock cells, [array size net_level] clock nets"
+puts "Clock picture: $macros macros, [array size cell_level] clock cells, [array size net_level] clock nets"
 foreach kind [lsort [array names cells]] {
   puts [format "Clock picture: %6d cells %s" $cells($kind) $kind]
 }

@@ -1,12 +1,9 @@
 # Clock network power by clock, tree level and cell type on estimated parasitics, typical corner (openroad -exit -no_init)
 
+source [file join [file dirname [info script]] clock_walk.tcl]
 set prefix clock_estimate
-foreach {variable kind} {CLOCK_ESTIMATE_ODB isfile CLOCK_ESTIMATE_ACTIVITY isfile CLOCK_ESTIMATE_SRAM isfile} {
-    set path [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
-    if {$path eq "" || ![file $kind $path]} {
-        error "no file at '$path' (set $variable)"
-    }
-    set input($variable) $path
+foreach variable {CLOCK_ESTIMATE_ODB CLOCK_ESTIMATE_ACTIVITY CLOCK_ESTIMATE_SRAM} {
+    set input($variable) [input_path $variable isfile file]
 }
 set parasitics [expr {[info exists ::env(CLOCK_ESTIMATE_PARASITICS)] ? $::env(CLOCK_ESTIMATE_PARASITICS) : "placement"}]
 if {$parasitics ni {placement global_routing}} {
@@ -52,11 +49,7 @@ if {![array size gate_activity]} {
 
 # Typical views, the flow's RC with the tree stage's clock wires
 define_corners typ
-set views $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-read_liberty -corner typ $views/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty -corner typ $input(CLOCK_ESTIMATE_SRAM)
-read_db $input(CLOCK_ESTIMATE_ODB)
-set block [ord::get_db_block]
+set block [read_design $input(CLOCK_ESTIMATE_ODB) $input(CLOCK_ESTIMATE_SRAM) -corner typ]
 
 set ::env(CORNERS) typ
 source [file join [file dirname [info script]] .. flow set_rc.tcl]
@@ -64,7 +57,7 @@ set_wire_rc -clock -layers "Metal5 Metal4"
 
 # Clock drive of sign-off's power step. No clock is defined, as there, so
 # every clock pin takes the activity set below and its slew from the tree.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 0 -input_transition_fall 0 [get_ports {clk_core clk_reg}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 0 -input_transition_fall 0 [get_ports $clock_ports]
 set_cmd_units -time ns -capacitance pF -resistance kOhm
 estimate_parasitics -$parasitics
 
@@ -89,10 +82,6 @@ foreach name [array names gate_activity] {
     if {![info exists design_gate($name)]} {
         error "$path lists $name, which is no clock gate of the design"
     }
-}
-
-foreach cell [all_registers -cells] {
-    set register_master([get_property $cell ref_name]) 1
 }
 
 proc set_activity {inst pin activity} {
@@ -133,7 +122,7 @@ proc set_tree_activity {net activity} {
         }
     }
 }
-foreach clock {clk_core clk_reg} {
+foreach clock $clock_ports {
     set bterm [$block findBTerm $clock]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "clock port $clock missing or unconnected"

@@ -4,21 +4,14 @@
 # scripts/clock_estimate.tcl sources this file with rows and parasitics of
 # its own, and the tree walk and report below are shared.
 if {![info exists ::clock_estimate]} {
+    source [file join [file dirname [info script]] clock_walk.tcl]
     set prefix clock_power
     foreach {variable kind} {CLOCK_POWER_ODB isfile CLOCK_POWER_DIR isdirectory CLOCK_POWER_SPEF isfile} {
-        set path [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
-        if {$path eq "" || ![file $kind $path]} {
-            error "no [string range $kind 2 end] at '$path' (set $variable)"
-        }
-        set input($variable) $path
+        set input($variable) [input_path $variable $kind [string range $kind 2 end]]
     }
     set power_dir $input(CLOCK_POWER_DIR)
 
-    set views $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-    read_liberty $views/sg13g2_stdcell_typ_1p20V_25C.lib
-    read_liberty $views/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
-    read_db $input(CLOCK_POWER_ODB)
-    set block [ord::get_db_block]
+    set block [read_design $input(CLOCK_POWER_ODB) $views/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib]
 
     # Sign-off's layout copy drops the escapes that the tree builder puts in
     # front of the slashes in its names, and its parasitics and power rows
@@ -130,58 +123,8 @@ if {![info exists ::clock_estimate]} {
     set source "sign-off's power rows in $power_dir, parasitics from $spef_file"
 }
 
-# Clock ports, as scripts/clock_buffers.tcl has them
-set block [ord::get_db_block]
-set clock_ports {clk_core clk_reg}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "CLOCK" &&
-        [$bterm getName] ni $clock_ports} {
-        error "port [$bterm getName] drives clock net [$net getName] but is not a known clock port"
-    }
-}
-foreach cell [all_registers -cells] {
-    set register_master([get_property $cell ref_name]) 1
-}
-
-# Tree walk of scripts/clock_buffers.tcl. Each cell keeps the lowest level
-# at which its clock reaches it.
-proc walk {clock net level path} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set inst [$iterm getInst]
-        set name [$inst getName]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [info exists ::register_master([$master getName])]} continue
-        set outputs {}
-        set has_output 0
-        foreach output [$inst getITerms] {
-            if {[$output getIoType] ne "OUTPUT"} continue
-            set has_output 1
-            if {[$output getNet] ne "NULL"} { lappend outputs $output }
-        }
-        if {!$has_output} continue
-        if {$name in $path} {
-            error "clock loop on $clock: [join [concat $path [list $name]] { -> }]"
-        }
-        if {[info exists ::level($clock,$name)] && $::level($clock,$name) <= $level} continue
-        set ::level($clock,$name) $level
-        set ::master($name) [$master getName]
-        set ::driven($name) $outputs
-        if {![llength $outputs]} { set ::dummy_load($name) 1 }
-        foreach output $outputs {
-            walk $clock [$output getNet] [expr {$level + 1}] [concat $path [list $name]]
-        }
-    }
-}
-
-foreach clock $clock_ports {
-    set bterm [$block findBTerm $clock]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        error "clock port $clock missing or unconnected"
-    }
-    walk $clock [$bterm getNet] 1 {}
-}
+# Tree cells of each clock
+walk_clock_ports $block
 foreach key [array names level] {
     lassign [split $key ,] clock name
     if {[info exists clock_of($name)]} {
