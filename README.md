@@ -90,7 +90,8 @@ r15 compares every bar with r14.
 
 The design is signed off: run r15 gives SIGNOFF PASS with the release bars.
 Two bars of release 1.3 are not met, the clock skew at slow against r14's
-figure and the trunk width (see Open). `make signoff NUM_CORES=8
+figure and the trunk width (see Open). Every own check of `make signoff`
+and its bad case passes apart from the trunk width. `make signoff NUM_CORES=8
 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--release` built release 1.3 in a clone of
 main with an empty `build/` and an empty HOME, brought forward once to the
 trunk stage's commit. A second clean clone of commit 6810947, with an
