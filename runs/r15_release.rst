@@ -216,8 +216,9 @@ d45ffc1d00ca...) are added here when it ends.
 What was not run
 ----------------
 
-The slew count over the flow's 0.75 ns aim at slow (101 pins in r14) was
-not taken again. ``make clock-estimate`` was run by hand on r15's tree
+The slew over the flow's 0.75 ns aim at slow was counted by hand on
+sign-off's slow SPEF under the flow's final SDC: 86 pins, the worst 0.996
+ns at ``u_input/u_header_gate/u_cell/GATE`` (r14: 101 pins). ``make clock-estimate`` was run by hand on r15's tree
 stage and global route databases; it is not part of ``make signoff``. The
 post-route repair was not rerun against a finer macro trim, and the trunk
 stage's fallback was not changed beyond the repeated patch route.

@@ -133,10 +133,10 @@ Open:
 - Not checked: sign-off leaves out the kit's extra DRC rules and the
   density rules for a release of this size, and reads the SRAMs as black
   boxes in DRC and LVS.
-- Weaknesses: in r14, 101 pins read 0.75 to 0.95 ns of slew at slow on
-  sign-off's parasitics, over the 0.75 ns that the flow aims at ahead of
+- Weaknesses: 86 pins read 0.75 to 1.00 ns of slew at slow on sign-off's
+  parasitics (r14: 101), over the 0.75 ns that the flow aims at ahead of
   routing but inside the kit's 2.5074 ns, which the post-route repair
-  holds; r15 was not counted again. The current-density and IR figures rest
+  holds. The worst is the header clock gate's enable input. The current-density and IR figures rest
   on typical power and on the SRAM abstract's supply pins, so they are
   estimates. The timing models give setup and hold at one stated input
   transition per corner, with no transition axis. The clock estimate reads
