@@ -34,7 +34,7 @@ The repository holds no tags.
      - 6810947
      - r15
      - SIGNOFF PASS with the release bars
-     - started, run record r15
+     - same ``6_final.odb`` (run record r15)
 
 Run table
 ---------

@@ -209,9 +209,27 @@ Rebuild from a fresh clone
 
 A second clone of commit 6810947, with an empty ``build/`` and an empty
 HOME, was started on ``make signoff NUM_CORES=8 SIGNOFF_JOBS=7`` from
-synthesis on, while the release's own sign-off ran. Its verdict, its time
-and the comparison of its ``6_final.odb`` with r15's (SHA-256
-d45ffc1d00ca...) are added here when it ends.
+synthesis on, while the release's own sign-off ran. Its flow reached the
+GDS in 1 hour 44 minutes and rebuilt the same databases as r15:
+
+======================== ==========================
+Database                 SHA-256 in both builds
+======================== ==========================
+``5_2_route_drt.odb``    7955faad7ecf...
+``5_2_route_trunk.odb``  083b78739604...
+``5_2_route.odb``        c44625204710...
+``6_final.odb``          d45ffc1d00ca...
+``6_final.v``            a602419b76ae...
+======================== ==========================
+
+``5_1_grt.odb`` differs in 586 bytes of the same length, although the
+global route's log is the same line for line apart from run times, and
+every later database is the same. The GDS differs only in the date fields
+of its library and structure headers (896 bytes, all in BGNLIB and BGNSTR
+records). Its sign-off step, which without ``--release`` also runs the kit's extra
+DRC rules on one core each, was still running when this record was
+written, so its verdict and the time of the whole ``make signoff`` are not
+here.
 
 What was not run
 ----------------

@@ -94,10 +94,11 @@ figure and the trunk width (see Open). Every own check of `make signoff`
 and its bad case passes apart from the trunk width. `make signoff NUM_CORES=8
 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--release` built release 1.3 in a clone of
 main with an empty `build/` and an empty HOME, brought forward once to the
-trunk stage's commit. A second clean clone of commit 6810947, with an
-empty `build/` and HOME, was started on `make signoff NUM_CORES=8
-SIGNOFF_JOBS=7` from synthesis on; its result goes into run record r15
-when it ends.
+trunk stage's commit. `make signoff NUM_CORES=8 SIGNOFF_JOBS=7` in a
+second clean clone of commit 6810947, with an empty `build/` and HOME,
+rebuilt the same `6_final.odb` and netlist from synthesis on in 1 hour 44
+minutes of flow; the GDS differs only in its header dates (run record
+r15, which also says how far its sign-off step had got).
 
 Closed: the specification, interface and review table; the RTL; the
 testbench with its reference model; coverage and mutants, with every
