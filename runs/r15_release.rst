@@ -210,7 +210,7 @@ Rebuild from a fresh clone
 A second clone of commit 6810947, with an empty ``build/`` and an empty
 HOME, was started on ``make signoff NUM_CORES=8 SIGNOFF_JOBS=7`` from
 synthesis on, while the release's own sign-off ran. Its flow reached the
-GDS in 1 hour 44 minutes and rebuilt the same databases as r15:
+GDS in 1 hour 42 minutes and rebuilt the same databases as r15:
 
 ======================== ==========================
 Database                 SHA-256 in both builds

@@ -96,7 +96,7 @@ SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--release` built release 1.3 in a clone of
 main with an empty `build/` and an empty HOME, brought forward once to the
 trunk stage's commit. `make signoff NUM_CORES=8 SIGNOFF_JOBS=7` in a
 second clean clone of commit 6810947, with an empty `build/` and HOME,
-rebuilt the same `6_final.odb` and netlist from synthesis on in 1 hour 44
+rebuilt the same `6_final.odb` and netlist from synthesis on in 1 hour 42
 minutes of flow; the GDS differs only in its header dates (run record
 r15, which also says how far its sign-off step had got).
 
