@@ -231,6 +231,12 @@ DRC rules on one core each, was still running when this record was
 written, so its verdict and the time of the whole ``make signoff`` are not
 here.
 
+CI
+--
+
+``.ci/run`` passed from a clean clone with an empty HOME at commit 5ea25e0
+(6 passed, 0 failed, 430 s) and again at c6d5737 (6 passed, 417 s).
+
 What was not run
 ----------------
 
