@@ -226,10 +226,12 @@ Database                 SHA-256 in both builds
 global route's log is the same line for line apart from run times, and
 every later database is the same. The GDS differs only in the date fields
 of its library and structure headers (896 bytes, all in BGNLIB and BGNSTR
-records). Its sign-off step, which without ``--release`` also runs the kit's extra
-DRC rules on one core each, was still running when this record was
-written, so its verdict and the time of the whole ``make signoff`` are not
-here.
+records). Its ``signoff run`` without ``--release``, which also runs the kit's extra
+DRC rules, gave SIGNOFF PASS yasso_mrc: 30 passed (not applicable: frozen,
+rebuilt, levels, faults) in 70 minutes, 69 of them in DRC. Every own step
+of ``make signoff`` and its bad case passed except check-trunk, as in r15.
+The whole ``make signoff`` took 3 hours 7 minutes (11,198 s), 1 hour 42
+minutes of it in the flow.
 
 CI
 --

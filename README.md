@@ -97,8 +97,9 @@ main with an empty `build/` and an empty HOME, brought forward once to the
 trunk stage's commit. `make signoff NUM_CORES=8 SIGNOFF_JOBS=7` in a
 second clean clone of commit 6810947, with an empty `build/` and HOME,
 rebuilt the same `6_final.odb` and netlist from synthesis on in 1 hour 42
-minutes of flow; the GDS differs only in its header dates (run record
-r15, which also says how far its sign-off step had got).
+minutes of flow; the GDS differs only in its header dates. Its sign-off
+gave SIGNOFF PASS, and its own checks the same results as release 1.3's,
+in 3 hours 7 minutes in all (run record r15).
 
 Closed: the specification, interface and review table; the RTL; the
 testbench with its reference model; coverage and mutants, with every
