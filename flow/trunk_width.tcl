@@ -11,12 +11,13 @@
 # these widths, so the spacing is measured here on the database's shapes.
 # A piece that only another signal net's wire stands in the way of is
 # widened too, and that net is routed again around it by
-# flow/patch_route.tcl.
+# flow/patch_route.tcl. A piece that can't be widened about its centre line
+# is widened to one side by a patch over its whole length.
 
 set in_odb $::env(TRUNK_IN)
 set out_odb $::env(TRUNK_OUT)
 set rule_name clock_double
-set widen_layers {Metal2 Metal3 Metal4 Metal5}
+set widen_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set spacing_um 0.24
 set plain_spacing_um 0.21
 set parallel_run_um 1.0
@@ -156,7 +157,7 @@ proc conflict {owner box replaced {joins {}}} {
       if {$other_layer ne $layer} continue
       if {$other eq $owner && [lrange $entry 1 end] in $replaced} continue
       if {$::ripping && $other ne $owner && [dict exists $::movable $other] && ![dict exists $::fixed_shapes $entry]} {
-        dict set ::ripped $other 1
+        dict set ::ripped $other $layer
         continue
       }
       set dx [expr {max(0, $a1 - $x2, $x1 - $a2)}]
@@ -219,6 +220,7 @@ set fixed_shapes [dict create]
 set ripping 0
 set ripped [dict create]
 set reroute [dict create]
+set moves [dict create]
 set candidates 0
 foreach item $nets {
   lassign $item net records paths
@@ -356,13 +358,38 @@ proc patch_boxes_of {patches} {
   return $boxes
 }
 
-proc try_paths {net records_name accepted trial_paths} {
+# Two new shapes of one trial closer than the spacing, with no shape of the
+# wire over the gap between them, as {box entry} for a patch
+proc own_gap {owner added trial} {
+  global plain_spacing
+  set limit [expr {$plain_spacing * $plain_spacing}]
+  set count [llength $added]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $added $i] layer x1 y1 x2 y2
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $added $j] other a1 b1 a2 b2
+      if {$other ne $layer} continue
+      set dx [expr {max(0, $a1 - $x2, $x1 - $a2)}]
+      set dy [expr {max(0, $b1 - $y2, $y1 - $b2)}]
+      if {($dx == 0 && $dy == 0) || $dx * $dx + $dy * $dy >= $limit} continue
+      set gap [list $layer [expr {min(max($x1, $a1), min($x2, $a2))}] [expr {min(max($y1, $b1), min($y2, $b2))}] \
+                   [expr {max(max($x1, $a1), min($x2, $a2))}] [expr {max(max($y1, $b1), min($y2, $b2))}]]
+      set covered 0
+      foreach box $trial {
+        if {[covers $box $gap]} { set covered 1; break }
+      }
+      if {!$covered} { return [list [lindex $added $i] [list $owner {*}[lindex $added $j]]] }
+    }
+  }
+  return ""
+}
+
+proc try_paths {net records_name accepted trial_paths {patches {}} {sided {}}} {
   upvar $records_name records
   global current_boxes
   set wire [$net getWire]
   set owner [$net getId]
-  set patches {}
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 10} {incr round} {
     encode $wire [concat $records $patches] [concat $accepted $trial_paths]
     set trial [wire_boxes $wire]
     set added {}
@@ -377,10 +404,17 @@ proc try_paths {net records_name accepted trial_paths} {
       if {$hit ne ""} break
     }
     if {$hit eq ""} {
+      set gap [own_gap $owner $added $trial]
+      if {[llength $gap]} { lassign $gap box hit }
+    }
+    if {$hit eq ""} {
       index_remove $owner $replaced
       foreach box $added { index_add $owner $box }
       set current_boxes $trial
       lappend records {*}$patches
+      if {$::ripping} {
+        dict lappend ::moves $owner [list $trial_paths $patches $::ripped $added $sided]
+      }
       foreach other [dict keys $::ripped] { dict set ::reroute $other 1 }
       return ""
     }
@@ -422,6 +456,73 @@ foreach item $nets {
 set widened_in_place 0
 foreach item $state { incr widened_in_place [llength [lindex $item 2]] }
 
+# Side patches
+# A piece that can't be widened about its centre line, mostly one with a
+# neighbour's via or another clock net on one side, is widened to the other
+# side by a patch over its whole length, where that side keeps the spacing.
+proc side_patch {box} {
+  lassign $box layer x1 y1 x2 y2
+  set x [expr {($x1 + $x2) / 2}]
+  set y [expr {($y1 + $y2) / 2}]
+  return [list [list PATH [$::tech findLayer $layer] ROUTED NULL] [list POINT patch[incr ::patches] $x $y] \
+              [list RECT [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]]]
+}
+
+proc side_choices {boxes} {
+  set choices {{}}
+  foreach box $boxes {
+    lassign $box layer x1 y1 x2 y2
+    set width [[dict get $::layer_rules $layer] getWidth]
+    if {$x2 - $x1 >= $y2 - $y1} {
+      set sides [list [list $layer $x1 $y1 $x2 [expr {$y1 + $width}]] [list $layer $x1 [expr {$y2 - $width}] $x2 $y2]]
+    } else {
+      set sides [list [list $layer $x1 $y1 [expr {$x1 + $width}] $y2] [list $layer [expr {$x2 - $width}] $y1 $x2 $y2]]
+    }
+    set longer {}
+    foreach choice $choices {
+      foreach side $sides { lappend longer [concat $choice [list $side]] }
+    }
+    set choices $longer
+  }
+  return $choices
+}
+
+# Every piece still stopped, widened to one side where it can be, as the
+# widening passes do it
+proc widen_sides {} {
+  global final_state tech
+  set sided 0
+  set again {}
+  foreach item $final_state {
+    lassign $item net records accepted stopped
+    set wire [$net getWire]
+    foreach path [dict keys $stopped] {
+      set ::current_boxes [wire_boxes $wire]
+      encode $wire $records [concat $accepted [list $path]]
+      set wide [wire_boxes $wire]
+      encode $wire $records $accepted
+      set narrow {}
+      foreach box $::current_boxes {
+        lassign $box layer x1 y1 x2 y2
+        if {$box ni $wide && min($x2 - $x1, $y2 - $y1) < 2 * [[$tech findLayer $layer] getWidth]} { lappend narrow $box }
+      }
+      if {![llength $narrow] || [llength $narrow] > 3} continue
+      foreach choice [side_choices $narrow] {
+        set rects {}
+        foreach box $choice { lappend rects {*}[side_patch $box] }
+        if {[try_paths $net records $accepted {} $rects [list $path]] eq ""} {
+          dict unset stopped $path
+          incr sided
+          break
+        }
+      }
+    }
+    lappend again [list $net $records $accepted $stopped]
+  }
+  set final_state $again
+  return $sided
+}
+
 # Pieces that face another net's wire are widened as well, and that net is
 # routed again around them in a session of its own below
 set ripping 1
@@ -433,6 +534,8 @@ foreach item $state {
   }
   lappend final_state [list $net $records $accepted $stopped]
 }
+set sided_ripping [widen_sides]
+puts "trunk_width: $sided_ripping pieces widened to one side by a patch beside nets to be routed again"
 set ripping 0
 
 # Routing the neighbours again
@@ -442,13 +545,14 @@ set ripping 0
 # special wires at their true width. Their new wires are then copied into
 # this database by name. From the .odb the router crashes on special nets.
 proc write_held {work} {
-  global block rule_name reroute
+  global block rule_name reroute held_signal
   set held {}
   foreach net [$block getNets] {
     set net_rule [$net getNonDefaultRule]
     if {$net_rule eq "NULL" || [$net_rule getName] ne $rule_name || [$net getWire] eq "NULL"} continue
     lappend held $net
   }
+  foreach id [dict keys $held_signal] { lappend held [odb::dbNet_getNet $block $id] }
   write_held_file $work/held.tcl $held [lmap id [dict keys $reroute] {[odb::dbNet_getNet $block $id] getName}]
   return [llength $held]
 }
@@ -479,7 +583,86 @@ proc route_neighbours {work iterations} {
 }
 set script_dir [file dirname [info script]]
 
+# Clock pieces back to the default width, with the patches that joined them,
+# where the router could not route a neighbour beside them. A move is one
+# accepted trial of the ripping pass, as {paths patches ripped added
+# sided}, the last the pieces that its patches widened to one side, and
+# the command prefix test picks the moves to undo.
+proc narrow_moves {test reason} {
+  global final_state moves reroute held_signal
+  set narrowed 0
+  set again {}
+  foreach item $final_state {
+    lassign $item net records accepted stopped
+    set owner [$net getId]
+    if {![dict exists $moves $owner]} {
+      lappend again $item
+      continue
+    }
+    set kept {}
+    set undone 0
+    foreach move [dict get $moves $owner] {
+      if {![{*}$test $owner $move]} {
+        lappend kept $move
+        continue
+      }
+      set undone 1
+      foreach path [lindex $move 0] {
+        set at [lsearch -exact $accepted $path]
+        if {$at < 0} continue
+        set accepted [lreplace $accepted $at $at]
+        dict set stopped $path $reason
+        incr narrowed
+      }
+      foreach path [lindex $move 4] {
+        dict set stopped $path $reason
+        incr narrowed
+      }
+      foreach {path point rect} [lindex $move 1] {
+        set at [lsearch -exact $records $point]
+        if {$at > 0} { set records [lreplace $records $at-1 $at+1] }
+      }
+    }
+    dict set moves $owner $kept
+    if {$undone} {
+      set before [wire_boxes [$net getWire]]
+      encode [$net getWire] $records $accepted
+      set after [wire_boxes [$net getWire]]
+      index_remove $owner [lmap box $before {
+        if {$box in $after} continue
+        set box
+      }]
+      foreach box $after { if {$box ni $before} { index_add $owner $box } }
+    }
+    lappend again [list $net $records $accepted $stopped]
+  }
+  set final_state $again
+  set reroute [dict create]
+  dict for {owner owner_moves} $moves {
+    foreach move $owner_moves {
+      foreach other [dict keys [lindex $move 2]] {
+        if {![dict exists $held_signal $other]} { dict set reroute $other 1 }
+      }
+    }
+  }
+  return $narrowed
+}
+
+# A move whose new shapes come within a micron of a marker
+proc near_marker {marker move} {
+  global dbu
+  lassign $marker nets layer x1 y1 x2 y2
+  set margin $dbu
+  foreach box [lindex $move 3] {
+    lassign $box box_layer a1 b1 a2 b2
+    if {$box_layer ne $layer} continue
+    if {$a1 <= $x2 + $margin && $x1 - $margin <= $a2 && $b1 <= $y2 + $margin && $y1 - $margin <= $b2} { return 1 }
+  }
+  return 0
+}
+
 set rerouted 0
+set held_signal [dict create]
 if {[dict size $reroute]} {
   set work [file rootname $out_odb]_reroute
   file mkdir $work
@@ -489,35 +672,41 @@ if {[dict size $reroute]} {
   puts "trunk_width: [dict size $reroute] nets to be routed again, $held_count clock nets held as special wires"
   set markers [route_neighbours $work 10]
 
-  # A neighbour that can't leave the space, mostly a via on its own pin,
-  # puts the clock net beside it back to the pieces widened in place, and
-  # the router runs again, up to three times. On r15 the markers fell from
-  # 17 to 5 in the first of these runs.
-  for {set again_count 1} {[llength $markers] && $again_count <= 3} {incr again_count} {
+  # At each marker the clock pieces that the ripping pass widened next to it
+  # go back to the default width. Where there are none, as where a signal
+  # net's via sits on its own pin beside a piece widened in place, the
+  # signal net keeps its routed wire and is held, and every piece whose
+  # widening moved it goes back. The rest is routed again, up to four times.
+  for {set again_count 1} {[llength $markers] && $again_count <= 4} {incr again_count} {
     set narrowed 0
-    set again {}
-    foreach item $final_state {
-      lassign $item net records accepted stopped
-      set name [$net getName]
-      set marked 0
-      foreach marker $markers {
-        if {$name in [lindex $marker 0]} { set marked 1 }
+    set newly_held 0
+    foreach marker $markers {
+      set here 0
+      foreach name [lindex $marker 0] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [dict exists $::movable [$net getId]]} continue
+        set test [list apply {{clock marker owner move} {expr {$owner == $clock && [near_marker $marker $move]}}} \
+                    [$net getId] $marker]
+        incr here [narrow_moves $test [list router [lindex $marker 1] marker]]
       }
-      if {$marked} {
-        lassign [lsearch -inline -exact -index 0 $state $net] - records in_place stopped
-        foreach path $accepted {
-          if {$path ni $in_place} {
-            dict set stopped $path [list router Metal2]
-            incr narrowed
-          }
-        }
-        set accepted $in_place
-        encode [$net getWire] $records $accepted
+      incr narrowed $here
+      if {$here} continue
+      foreach name [lindex $marker 0] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || ![dict exists $::movable [$net getId]] || [dict exists $held_signal [$net getId]]} continue
+        set neighbour [$net getId]
+        dict set held_signal $neighbour 1
+        incr newly_held
+        set test [list apply {{neighbour owner move} {dict exists [lindex $move 2] $neighbour}} $neighbour]
+        incr narrowed [narrow_moves $test [list $neighbour [lindex $marker 1] held]]
       }
-      lappend again [list $net $records $accepted $stopped]
     }
-    set final_state $again
-    puts "trunk_width: [llength $markers] router markers, $narrowed clock pieces kept at the default width beside them"
+    puts "trunk_width: [llength $markers] router markers, $narrowed clock pieces back to the default width, $newly_held neighbours held at their routed wires"
+    if {!$narrowed && !$newly_held} break
+    if {![dict size $reroute]} {
+      set markers {}
+      break
+    }
     write_held $work
     set markers [route_neighbours $work 20]
   }
@@ -532,17 +721,55 @@ if {[dict size $reroute]} {
     }
     set final_state $state
     set routed_file ""
-  } else {
+  } elseif {[dict size $reroute]} {
     set routed_file $work/routed.tcl
+  } else {
+    set routed_file ""
   }
   # New wires, copied by name
   if {$routed_file ne ""} {
     set allowed [dict create]
     foreach id [dict keys $::movable] { dict set allowed [[odb::dbNet_getNet $block $id] getName] 1 }
-    set rerouted [llength [copy_routed $routed_file $allowed]]
+    set copied [copy_routed $routed_file $allowed]
+    set rerouted [llength $copied]
+
+    # The pieces kept narrow at the markers or beside a held net are tried
+    # again in place, against the neighbours' new wires
+    set copied_ids [dict create]
+    foreach name $copied { dict set copied_ids [[$block findNet $name] getId] 1 }
+    dict for {key entries} $index {
+      dict set index $key [lmap entry $entries {
+        if {[dict exists $copied_ids [lindex $entry 0]]} continue
+        set entry
+      }]
+    }
+    foreach id [dict keys $copied_ids] {
+      foreach box [wire_boxes [[odb::dbNet_getNet $block $id] getWire]] { index_add $id $box }
+    }
+    set again {}
+    set recovered 0
+    foreach item $final_state {
+      lassign $item net records accepted stopped
+      set retry [dict keys [dict filter $stopped script {path hit} {expr {[lindex $hit end] in {marker held}}}]]
+      if {[llength $retry]} {
+        widen_net $net records accepted still $retry
+        foreach path $retry {
+          if {![dict exists $still $path]} {
+            dict unset stopped $path
+            incr recovered
+          }
+        }
+      }
+      lappend again [list $net $records $accepted $stopped]
+    }
+    set final_state $again
+    puts "trunk_width: $recovered pieces kept narrow at the markers widened in place after the patch route"
   }
   puts "trunk_width: $rerouted nets routed again and copied back"
 }
+
+set sided [widen_sides]
+puts "trunk_width: $sided pieces widened to one side by a patch in place"
 
 # Notches
 # A gap under the spacing between two shapes of one net that no single
@@ -617,14 +844,23 @@ foreach item $final_state {
     if {$kind eq "net"} {
       set other_net [odb::dbNet_getNet $block $other]
       set kind "[string tolower [$other_net getSigType]] [$other_net getName]"
+      if {[lindex $hit end] eq "held"} { set kind "held $kind" }
     }
     dict incr conflicts "[lindex $hit 1] $kind"
   }
-  if {![dict size $stopped]} { incr whole }
+  if {![dict size $stopped]} {
+    incr whole
+  } else {
+    set reasons [lmap hit [dict values $stopped] {
+      set other [lindex $hit 0]
+      expr {[string is integer $other] ? ($other == $owner ? "own" : [[odb::dbNet_getNet $block $other] getName]) : $other}
+    }]
+    puts "trunk_width: narrow [$net getName]: [dict size $stopped] pieces, [join [lsort $reasons] {, }]"
+  }
 }
 
 puts "trunk_width: [llength $nets] clock nets with tapered pieces, $candidates tapered paths with wire segments"
-puts "trunk_width: $widened paths widened ([expr {$widened - $widened_in_place}] beside nets to be routed again), $kept kept at the default width, $whole nets widened over every piece, $patches patches tried"
+puts "trunk_width: $widened paths widened ([expr {$widened - $widened_in_place}] beside nets to be routed again), [expr {$candidates - $widened - $kept}] widened to one side, $kept kept at the default width, $whole nets widened over every piece, $patches patches tried"
 dict for {reason count} $conflicts { puts "trunk_width: kept for $reason: $count" }
 
 write_db $out_odb

@@ -76,6 +76,8 @@ if {![llength $upper]} {
 }
 
 # Every wire segment of each net, vias aside, against its layer's minimum width
+source [file join [file dirname [info script]] .. flow wires.tcl]
+set layer_names [lmap layer [[ord::get_db_tech] getLayers] {$layer getName}]
 foreach net $upper {
     set name [$net getName]
     set wire [$net getWire]
@@ -84,7 +86,9 @@ foreach net $upper {
         continue
     }
     set segments 0
+    set sided 0
     set length 0.0
+    set patches [patch_boxes $wire $layer_names]
     set narrowest ""
     set iterator [odb::dbWirePathItr]
     $iterator begin $wire
@@ -98,6 +102,17 @@ foreach net $upper {
             set dx [expr {[$box xMax] - [$box xMin]}]
             set dy [expr {[$box yMax] - [$box yMin]}]
             set ratio [expr {double(min($dx, $dy)) / [$layer getWidth]}]
+            if {$ratio < 2.0} {
+                # A patch of the net over the whole segment widens it to one side
+                foreach patch $patches {
+                    lassign $patch patch_layer x1 y1 x2 y2
+                    if {$patch_layer ne [$layer getName] || $x1 > [$box xMin] || $y1 > [$box yMin] ||
+                        $x2 < [$box xMax] || $y2 < [$box yMax]} continue
+                    set across [expr {$dx >= $dy ? $y2 - $y1 : $x2 - $x1}]
+                    set ratio [expr {max($ratio, double($across) / [$layer getWidth])}]
+                }
+                if {$ratio >= 2.0} { incr sided }
+            }
             incr segments
             set length [expr {$length + max($dx, $dy)}]
             if {$narrowest eq "" || $ratio < [lindex $narrowest 0]} {
@@ -113,8 +128,8 @@ foreach net $upper {
     }
     lassign $narrowest ratio layer
     judge trunk_width/$name [expr {$ratio >= 2.0}] \
-        [format "%d segments, %.0f um, narrowest %.2f times the minimum width on %s, rule %s, target at least 2" \
-             $segments [expr {$length / double([$block getDbUnitsPerMicron])}] $ratio $layer $rule_name]
+        [format "%d segments (%d widened to one side by a patch), %.0f um, narrowest %.2f times the minimum width on %s, rule %s, target at least 2" \
+             $segments $sided [expr {$length / double([$block getDbUnitsPerMicron])}] $ratio $layer $rule_name]
 }
 puts "check_trunk: [llength $upper] clock nets above the leaves, $leaves leaf nets"
 
