@@ -45,6 +45,7 @@ GRT_INPUTS := flow/fastroute.tcl flow/route_rules.tcl
 TRUNK_INPUTS := flow/trunk_width.tcl flow/patch_route.tcl flow/wires.tcl
 REPAIR_INPUTS := flow/route_repair.tcl flow/route_repair_round.tcl flow/patch_route.tcl flow/wires.tcl \
 	flow/corner_spefs.tcl flow/extract.tcl flow/set_rc.tcl flow/fastroute.tcl $(or $(SDC_FILE),constraints/yasso_mrc.sdc)
+TRIM_INPUTS := $(REPAIR_INPUTS) flow/macro_trim.tcl
 
 define content_stamp
 $(STAMPS)/$(1).sum: FORCE
@@ -58,6 +59,7 @@ $(eval $(call content_stamp,place,$(PLACE_INPUTS),Clock tree))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),Global route))
 $(eval $(call content_stamp,grt,$(GRT_INPUTS),Detailed route))
 $(eval $(call content_stamp,route,,Finishing))
+$(eval $(call content_stamp,trim,$(TRIM_INPUTS),Finishing))
 $(eval $(call content_stamp,trunk,$(TRUNK_INPUTS),Finishing))
 $(eval $(call content_stamp,repair,$(REPAIR_INPUTS),End))
 $(eval $(call content_stamp,final,flow/final_names.tcl,End))
@@ -87,17 +89,20 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
-# Detailed route, the clock trunk width, the post-route repair and filler cells
-# The router tapers the clock rule to the default width at every pin that it
-# reaches, and flow/trunk_width.tcl widens those pieces, routing the nets
-# beside them again with flow/patch_route.tcl while the clock nets are held.
-# The post-route repair then sees the final wires (flow/route_repair.tcl):
-# rounds of extraction and repair that route again only the nets that they
-# change, with every other net held. scripts/check_untouched.tcl compares
-# the two databases and fails the step if a net that the repair did not
-# touch has another wire. Each step keeps its database (5_2_route_drt.odb,
-# 5_2_route_trunk.odb, 5_2_route.odb), so that a change to a later step
-# starts from its input. The stamps of those steps come after the router's
+# Detailed route, the macro pair trim, the clock trunk width, the post-route
+# repair and filler cells
+# The macro pair trim sets the macro clock lead on the router's extraction
+# (flow/macro_trim.tcl). The router tapers the clock rule to the default
+# width at every pin that it reaches, and flow/trunk_width.tcl widens those
+# pieces, routing the nets beside them again with flow/patch_route.tcl while
+# the clock nets are held. The post-route repair then sees the final wires
+# (flow/route_repair.tcl): rounds of extraction and repair that route again
+# only the nets that they change, with every other net held.
+# scripts/check_untouched.tcl compares the databases before and after the
+# trim and the repair, and fails the step if a net that it did not touch has
+# another wire. Each step keeps its database (5_2_route_drt.odb,
+# 5_2_route_trim.odb, 5_2_route_trunk.odb, 5_2_route.odb), so that a change
+# to a later step starts from its input. The stamps of those steps come after the router's
 # database, so make reads them once the route has finished.
 LOGS := $(WORK)/logs/ihp-sg13g2/yasso_mrc/base
 route: $(RESULTS)/5_route.odb
@@ -105,7 +110,21 @@ $(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route.sum $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
 
-$(RESULTS)/5_2_route_trunk.odb: $(RESULTS)/5_2_route_drt.odb $(STAMPS)/trunk.sum
+# The trim runs as a repair round of its own, ahead of the trunk widening,
+# because it routes clock nets above the leaves again
+$(RESULTS)/5_2_route_trim.odb: $(RESULTS)/5_2_route_drt.odb $(STAMPS)/trim.sum
+	rm -rf $@ $@.trimmed $@.trimmed.neighbours $@.neighbours $(RESULTS)/5_2_route_trim
+	$(ORFS) REPAIR_IN=$(abspath $<) REPAIR_RESULT=$(abspath $@).trimmed REPAIR_WORK=$(abspath $(RESULTS))/5_2_route_trim \
+		REPAIR_TRIM=1 ROUTE_REPAIR_ROUNDS=1 RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_trim run
+	test -s $@.trimmed
+	grep "^route_repair" $(LOGS)/5_2_route_trim.log
+	UNTOUCHED_BEFORE=$< UNTOUCHED_AFTER=$@.trimmed UNTOUCHED_NEIGHBOURS=$@.trimmed.neighbours \
+		openroad -exit -no_init scripts/check_untouched.tcl \
+		> $(LOGS)/5_2_route_trim_untouched.log; status=$$?; grep -E '^(PASS|FAIL|note)' $(LOGS)/5_2_route_trim_untouched.log; exit $$status
+	mv $@.trimmed.neighbours $@.neighbours
+	mv $@.trimmed $@
+
+$(RESULTS)/5_2_route_trunk.odb: $(RESULTS)/5_2_route_trim.odb $(STAMPS)/trunk.sum
 	rm -f $@
 	TRUNK_IN=$< TRUNK_OUT=$@ \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/trunk_width.tcl > $(WORK)/logs/trunk_width.log
@@ -283,6 +302,42 @@ clock-power-bad:
 	CLOCK_POWER_ODB=$(CLOCK_POWER_ODB) CLOCK_POWER_SPEF=$(CLOCK_POWER_SPEF) NUM_CORES=$(NUM_CORES) \
 		tests/cases/clock_power_bad.sh $(POWER_DIR) build/own/clock_power_bad
 
+# Slew over the flow's 0.75 ns aim at the slow corner on sign-off's
+# parasitics under the flow's final SDC. The count may not rise over
+# SLEW_BOUND, which is release 1.3's (r15). The same report on a copy whose
+# twenty slowest nets under the aim have the weakest driver of their kind
+# must fail on the count.
+.PHONY: slew-report slew-report-bad
+SLEW_ODB ?= $(SIGNED_RESULTS)/6_final.odb
+SLEW_SDC ?= $(SIGNED_RESULTS)/6_final.sdc
+SLEW_SPEF ?= build/signoff/yasso_mrc/parasitics/slow_1p08V_125C.spef
+SLEW_SRAM ?= $(WORK)/sram/$(SRAM)_slow_1p08V_125C.lib
+SLEW_BOUND ?= 86
+SLEW_OWN ?= build/own
+SLEW_INPUTS = SLEW_ODB=$(SLEW_ODB) SLEW_SDC=$(SLEW_SDC) SLEW_SPEF=$(SLEW_SPEF) SLEW_SRAM=$(SLEW_SRAM) \
+	SLEW_BOUND=$(SLEW_BOUND)
+slew-report: | $(SLEW_SRAM)
+	mkdir -p $(SLEW_OWN)
+	rm -f $(SLEW_OWN)/slew_report.rpt
+	$(SLEW_INPUTS) openroad -exit -no_init -threads $(NUM_CORES) scripts/slew_report.tcl \
+		> $(SLEW_OWN)/slew_report.log 2>&1; status=$$?; \
+		grep -E '^(slew_report|PASS|FAIL)' $(SLEW_OWN)/slew_report.log > $(SLEW_OWN)/slew_report.rpt; \
+		cat $(SLEW_OWN)/slew_report.rpt; \
+		if [ $$status -ne 0 ]; then tail -1 $(SLEW_OWN)/slew_report.log; fi; exit $$status
+
+slew-report-bad: | $(SLEW_SRAM)
+	mkdir -p $(SLEW_OWN)/slew_report_bad
+	$(SLEW_INPUTS) BAD_ODB=$(SLEW_OWN)/slew_report_bad/weak_drivers.odb \
+		openroad -exit -no_init -threads $(NUM_CORES) tests/cases/weak_drivers.tcl \
+		> $(SLEW_OWN)/slew_report_bad/weak_drivers_case.log 2>&1 \
+		|| { tail -1 $(SLEW_OWN)/slew_report_bad/weak_drivers_case.log; exit 1; }
+	grep -c '^weak_drivers:' $(SLEW_OWN)/slew_report_bad/weak_drivers_case.log
+	! $(SLEW_INPUTS) SLEW_ODB=$(SLEW_OWN)/slew_report_bad/weak_drivers.odb \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/slew_report.tcl \
+		> $(SLEW_OWN)/slew_report_bad/weak_drivers.log 2>&1
+	grep -E '^(PASS|FAIL)' $(SLEW_OWN)/slew_report_bad/weak_drivers.log
+	grep -q '^FAIL slew_count: ' $(SLEW_OWN)/slew_report_bad/weak_drivers.log
+
 # Clock network power on estimated parasitics at the typical corner, with
 # the workload's clock gate activity (flow/clock_activity.tsv). On
 # 5_1_grt.odb CLOCK_ESTIMATE_PARASITICS=global_routing reads the global
@@ -325,12 +380,14 @@ picture:
 	PICTURE_BOXES=$(WORK)/layout.txt openroad -exit -no_init flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(WORK)/layout.txt $(WORK)/layout.png
 
-# Clock tree picture, by default of the tree stage
+# Clock tree picture, by default of the tree stage, labelled with the run
+# (RUN=r16, say) and the stage of its database
+RUN ?= unnamed
 CLOCK_PICTURE_ODB ?= $(RESULTS)/4_cts.odb
 clock-picture:
 	CLOCK_PICTURE_ODB=$(CLOCK_PICTURE_ODB) CLOCK_PICTURE_DUMP=$(WORK)/clock_tree.txt \
 	openroad -exit -no_init flow/clock_picture.tcl
-	$(PYTHON_EXE) flow/clock_picture.py $(WORK)/clock_tree.txt $(WORK)/clock_tree.png
+	$(PYTHON_EXE) flow/clock_picture.py $(WORK)/clock_tree.txt $(WORK)/clock_tree.png '$(RUN)'
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS)
@@ -611,6 +668,7 @@ views-margins: $(VIEW_FILES)
 # what changed. A stage that fails there is tried again by the views.
 SIGNOFF_CONFIG := signoff/yasso_mrc.toml
 SIGNOFF_STEPS := gds signoff-run macro-hold power-groups power-groups-bad clock-buffers clock-power clock-power-bad \
+	slew-report slew-report-bad \
 	check-floorplan check-floorplan-bad check-clock check-clock-bad check-trunk check-trunk-bad \
 	check-untouched check-untouched-bad \
 	sim-scan sim-scan-bad sim-mbist sim-mbist-bad sim-four-state sim-four-state-bad \

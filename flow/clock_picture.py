@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Clock tree picture: clock cells by drive and driver-to-load wires by tree level."""
 
+import pathlib
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-dump_file, picture = sys.argv[1:]
+dump_file, picture, run = sys.argv[1:]
 
 # Cell fill and box edge in microns, by kind
 cell_styles = {
@@ -48,7 +49,7 @@ def shapes(name, fill, frame, width=1, hollow=False):
     return top.shapes(layers[name])
 
 
-database = "unknown database"
+database = None
 die = None
 cells = {}
 wires = {}
@@ -86,8 +87,15 @@ with open(dump_file) as dump:
                 shapes(f"tree {level:02d}", level_color(level), level_color(level), 3).insert(edge)
         else:
             sys.exit(f"{dump_file}:{number}: unexpected line: {line.strip()}")
-if die is None or not cells or not wires:
-    sys.exit(f"{dump_file}: no die, clock cells or clock wires")
+if database is None or die is None or not cells or not wires:
+    sys.exit(f"{dump_file}: no database, die, clock cells or clock wires")
+
+# Run and stage label, the stage known by the database's file name
+stages = (("1_", "synthesis"), ("2_", "floorplan"), ("3_", "placement"), ("4_", "clock tree"),
+          ("5_1_", "global route"), ("5_", "detailed route"), ("6_", "final"))
+stem = pathlib.PurePath(database).stem
+stage = next((name for prefix, name in stages if stem.startswith(prefix)), None)
+label = f"run {run}, {stage} database ({stem})" if stage else f"run {run}, database {stem}"
 
 # Legend right of the die
 left = die[2] + dbu(80)
@@ -126,10 +134,10 @@ position += 1
 legend_line(position, "leaf wires: lighter", line_width=1, color=lighter(level_color(levels[-1])), layer="leaf")
 # Fit box for the legend text, which zoom_fit does not count
 shapes("extent", 0xffffff, 0xffffff, 0, True).insert(db.Box(left, die[1], left + dbu(430), die[3]))
-labels.insert(db.Text(database, db.Trans(db.Vector(die[0], die[1] - dbu(70))), text_height, -1))
+labels.insert(db.Text(label, db.Trans(db.Vector(die[0], die[1] - dbu(70))), text_height, -1))
 
 # Colour table for the log
-print(f"Clock picture of {database}")
+print(f"Clock picture of {database}: {label}")
 for kind, (color, size) in cell_styles.items():
     counts = " ".join(f"{clock} {cells[(clock, kind)]}" for clock in ("clk_core", "clk_reg") if (clock, kind) in cells)
     print(f"cell  {kind:8s} #{color:06x} {size:3d} um  {counts}")

@@ -123,4 +123,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl
 # every other net held, in at most REPAIR_ROUTE_ITERATIONS passes.
 export ROUTE_REPAIR_ROUNDS ?= 3
 export REPAIR_ROUTE_ITERATIONS ?= 12
-export ROUTE_REPAIR_ATTEMPTS ?= 4
+# Four attempts left one marker on a trial of release 1.4, between a held
+# net routed again and one kept as routed in the attempt before, which the
+# fifth keeps as routed too.
+export ROUTE_REPAIR_ATTEMPTS ?= 6

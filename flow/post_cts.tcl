@@ -117,12 +117,13 @@ foreach entry $crowded {
 # takes one cell and not one a leaf. The macro pairs are held a set offset
 # ahead, which is what makes the macro read path fit the cycle (Yasso-MRC
 # specification, section Macro timing). The estimates carry sign-off's
-# capacitance scaling (flow/set_rc.tcl), and on r14 the macro pins' lead on
-# the registers' mean here was within 0.01 ns of sign-off's. The branches
+# capacitance scaling (flow/set_rc.tcl), and the macro pins' lead on the
+# registers' mean here was within 0.01 ns of sign-off's on r14 and within
+# 0.05 ns on r15. The branches
 # end up to 0.1 ns short of the target, and the registers' mean lies a few
-# hundredths under it, so an offset of 0.31 ns gives the pins a lead of
-# about 0.26 to 0.36 ns.
-set ::macro_offset 0.31
+# hundredths under it, so an offset of 0.28 ns gives the pins a lead of
+# about 0.23 to 0.33 ns, which the trim below then sets finer.
+set ::macro_offset 0.28
 set tolerance 0.04
 set ::branch_spread 0.10
 
@@ -250,11 +251,17 @@ puts [format "Clock balance: target %.3f ns from %s, %d delay cells in %d rounds
 
 # Macro pair trim
 # The delay cells set a branch to within about 0.1 ns, which is coarse for
-# the macro offset, so the delay cell just ahead of each pair buffer takes
-# the type from this list that brings the pair's lead on the registers'
-# mean arrival closest to the aim.
-set macro_aim 0.30
+# the macro offset, so the delay cell just ahead of each pair buffer and the
+# pair buffer itself take the types that bring the pair's lead on the
+# registers' mean arrival closest to the aim. Routing moved the leads by
+# -0.025 to +0.046 ns from these estimates on r15, so the aim sits low in
+# the 0.2 to 0.4 ns window, which keeps the slow corner's skew near 0.5 ns.
+# A pair buffer that would pass more than 0.40 ns of slew to the macro clock
+# pins here (their limit is 0.595 ns once routed) is not taken.
+set macro_aim 0.26
+set pair_slew_limit 0.40
 set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set pair_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set register_pins {}
 foreach name $::clock_tap_nets {
   foreach iterm [[$block findNet $name] getITerms] {
@@ -275,30 +282,46 @@ foreach inst $::macro_pair_buffers {
   if {[regexp {^clk_core_delay\d+$} [$driver getName]]} { lappend trimmed [list $inst $driver] }
 }
 set leads [dict create]
-foreach cell $trim_cells {
-  foreach pair $trimmed { [lindex $pair 1] swapMaster [[ord::get_db] findMaster $cell] }
-  estimate_parasitics -placement
-  set mean [mean_arrival $register_pins]
-  foreach pair $trimmed {
-    set pins [lmap sink [sinks_of [[lindex $pair 0] findITerm A]] {pin_of $sink}]
-    dict set leads [[lindex $pair 0] getName] $cell [expr {$mean - [mean_arrival $pins]}]
+foreach pair_cell $pair_cells {
+  foreach pair $trimmed { [lindex $pair 0] swapMaster [[ord::get_db] findMaster $pair_cell] }
+  foreach cell $trim_cells {
+    foreach pair $trimmed { [lindex $pair 1] swapMaster [[ord::get_db] findMaster $cell] }
+    estimate_parasitics -placement
+    set mean [mean_arrival $register_pins]
+    foreach pair $trimmed {
+      set pins [lmap sink [sinks_of [[lindex $pair 0] findITerm A]] {pin_of $sink}]
+      set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+      dict set leads [[lindex $pair 0] getName] [list $cell $pair_cell] \
+        [list [expr {$mean - [mean_arrival $pins]}] $slew]
+    }
   }
 }
 foreach pair $trimmed {
   lassign $pair inst driver
   set best ""
-  dict for {cell lead} [dict get $leads [$inst getName]] {
+  dict for {cells figures} [dict get $leads [$inst getName]] {
+    lassign $figures lead slew
+    if {$slew > $pair_slew_limit} continue
     if {$best eq "" || abs($lead - $macro_aim) < abs($best_lead - $macro_aim)} {
-      set best $cell
+      set best $cells
       set best_lead $lead
+      set best_slew $slew
     }
   }
-  $driver swapMaster [[ord::get_db] findMaster $best]
-  puts [format "Macro pair %s: %s ahead, %.3f ns ahead of the registers' mean" [$inst getName] $best $best_lead]
+  if {$best eq ""} { error "macro pair trim: no cells keep [$inst getName] under $pair_slew_limit ns of slew" }
+  lassign $best cell pair_cell
+  $driver swapMaster [[ord::get_db] findMaster $cell]
+  $inst swapMaster [[ord::get_db] findMaster $pair_cell]
+  puts [format "Macro pair %s: %s ahead of %s, %.3f ns ahead of the registers' mean, slew %.3f ns" \
+    [$inst getName] $cell $pair_cell $best_lead $best_slew]
 }
+
+# Slew and capacitance again
+# The tree step moved each clock gate to the centre of its registers after
+# the placement's repair, which left long enable nets on small drivers (the
+# header gate's, 658 um on an sg13g2_inv_1, read 0.996 ns at r15's sign-off).
 estimate_parasitics -placement
-
-
+repair_design -verbose
 
 detailed_placement
 estimate_parasitics -placement

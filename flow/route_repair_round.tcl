@@ -111,7 +111,9 @@ report_figures before
 set antennas_before [check_antennas -report_file $work/round${round}_antennas.log]
 puts "$tag before: $antennas_before antenna nets"
 
+set trim [expr {[info exists ::env(REPAIR_TRIM)] && $::env(REPAIR_TRIM)}]
 if {[info exists ::env(REPAIR_REPORT_ONLY)] && $::env(REPAIR_REPORT_ONLY)} {
+  if {$trim} { source [file join $script_dir macro_trim.tcl] }
   puts "$tag: figures only, no repair"
   exit
 }
@@ -153,28 +155,34 @@ if {[file exists $neighbours_file]} {
 puts "$tag: [dict size $neighbours] held nets routed again with the changed nets"
 
 # Repair
-# Nets that the repair changes are timed on placement estimates until they
-# are routed, and every other net keeps its extracted parasitics.
-est::set_parasitics_src placement
-if {$antennas_before} {
-  # Diodes with 30% margin on the ratio: without it, one clock leaf net came
-  # back at 200.6 against 200 after each round (design review F6)
-  repair_antennas -ratio_margin 30
-}
-
-proc repair_electrical {} {
-  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
-    est::set_parasitics_src placement
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# The trim stage ahead of the trunk widening runs the macro pair trim in its
+# place (flow/macro_trim.tcl), and the repair after it sees the new leads.
+if {$trim} {
+  source [file join $script_dir macro_trim.tcl]
+} else {
+  # Nets that the repair changes are timed on placement estimates until they
+  # are routed, and every other net keeps its extracted parasitics.
+  est::set_parasitics_src placement
+  if {$antennas_before} {
+    # Diodes with 30% margin on the ratio: without it, one clock leaf net came
+    # back at 200.6 against 200 after each round (design review F6)
+    repair_antennas -ratio_margin 30
   }
+
+  proc repair_electrical {} {
+    if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+      est::set_parasitics_src placement
+      repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+    }
+  }
+  repair_electrical
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  # Delay cells from the hold repair can drive a macro input slower than its
+  # limit
+  repair_electrical
 }
-repair_electrical
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-# Delay cells from the hold repair can drive a macro input slower than its
-# limit
-repair_electrical
 report_figures repaired
 puts "$tag: repair done at [elapsed] s"
 
@@ -362,10 +370,14 @@ dict for {name pins} $nets_before {
   if {[$block findNet $name] eq "NULL"} { incr removed_nets }
 }
 
+global_route -end_incremental -congestion_report_file $work/round${round}_congestion.rpt
+
 # Wires that the resizer took up
 # A move that the resizer tries and undoes leaves the net's pins as they
-# were but takes its wire (r14: one bank address net). Such a wire is copied
-# back from the routed database.
+# were but takes its wire (r14: one bank address net), and so does the end
+# of the incremental global route for a net whose cell changed type and
+# changed back (the macro trim's trials). Such a wire is copied back from
+# the routed database.
 set touched_names [dict create]
 foreach net $touched { dict set touched_names [$net getName] 1 }
 set input_db [odb::dbDatabase_create]
@@ -381,7 +393,6 @@ foreach name [dict keys $routed_before] {
 }
 puts "$tag: $restored wires copied back that the resizer had taken up"
 puts "$tag nets: [llength $touched] to route again, $removed_nets removed"
-global_route -end_incremental -congestion_report_file $work/round${round}_congestion.rpt
 
 if {![llength $touched] && ![dict size $changed_cells] && !$removed_nets} {
   puts "$tag: nothing to repair at [elapsed] s"
