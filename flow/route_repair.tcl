@@ -16,7 +16,6 @@ set threads $::env(NUM_CORES)
 set rounds $::env(ROUTE_REPAIR_ROUNDS)
 set attempts $::env(ROUTE_REPAIR_ATTEMPTS)
 set ::env(REPAIR_BLOCKED) $work/blocked.txt
-file delete -force $work/blocked.txt
 
 proc session {script log} {
   set status [catch {exec openroad -exit -no_init -threads $::threads [file join $::script_dir $script] >& $log} message]
@@ -44,6 +43,11 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   set ::env(REPAIR_NEIGHBOURS) $work/round${round}_neighbours.txt
   set ::env(REPAIR_ATTEMPTS) $attempts
   file delete -force $::env(REPAIR_NEIGHBOURS)
+
+  # A net kept as routed is kept so only for the round that could not route
+  # it. In a trial of release 1.4 one kept from round 1 on held a scan input
+  # at +0.050 ns of hold, since no later round could buffer it.
+  file delete -force $work/blocked.txt
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     set ::env(REPAIR_ATTEMPT) $attempt
     file delete -force $work/round${round}.odb $work/round${round}.odb.unchanged $work/round${round}.odb.retry

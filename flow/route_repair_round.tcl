@@ -176,9 +176,56 @@ if {$trim} {
     }
   }
   repair_electrical
+
+  # Macro inputs over their slew limit
+  # repair_design times the nets that it repairs on placement estimates,
+  # which read the longest macro input nets lighter than the extraction does
+  # (a trial of release 1.4: g_bank[11]'s A_BM[61] at 0.600 ns against its
+  # 0.595 ns), so it leaves them. Such a pin gets a buffer of its own.
+  with_output_to_variable violators { report_check_types -max_slew -violators }
+  set macro_buffers 0
+  foreach {- pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $violators] {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} { error "$tag: no single pin $pin_name in the slew report" }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} continue
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    set outside [expr {$y - [$box yMin] < [$box yMax] - $y ? -5.0 : 5.0}]
+    set microns [expr {double([$block getDbUnitsPerMicron])}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [expr {$x / $microns}] [expr {$y / $microns + $outside}]] \
+      -buffer_name macro_slew -net_name macro_slew_net
+    incr macro_buffers
+  }
+  puts "$tag: $macro_buffers macro inputs over their slew limit buffered"
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+  # Hold left under the margin
+  # repair_timing -hold can leave an endpoint under the margin (a trial of
+  # release 1.4: g_bank[11]'s men_q scan input at +0.050 ns in every round).
+  # A register input with at least 0.5 ns of setup to spare then gets a
+  # delay cell of its own.
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+                  -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    set pin [get_property $path endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL" ||
+        [[$iterm getNet] isDoNotTouch]} continue
+    set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$setup eq "" || [get_property $setup slack] < 0.5} continue
+    lassign [$iterm getAvgXY] found x y
+    set microns [expr {double([$block getDbUnitsPerMicron])}]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+      -location [list [expr {$x / $microns}] [expr {$y / $microns}]] \
+      -buffer_name hold_mend -net_name hold_mend_net
+    incr mended
+  }
+  puts "$tag: $mended register inputs under the hold margin given a delay cell"
   # Delay cells from the hold repair can drive a macro input slower than its
   # limit
   repair_electrical
@@ -519,5 +566,9 @@ if {![design_is_routed -verbose]} {
 }
 set antennas_after [check_antennas]
 puts "$tag after: $antennas_after antenna nets"
+
+# The nets kept as routed are free again for the next round, which may
+# repair them
+foreach name [dict keys $blocked] { [$block findNet $name] setDoNotTouch 0 }
 write_db $::env(REPAIR_OUT)
 puts "$tag: done in [elapsed] s"
