@@ -689,3 +689,127 @@ at the tree stage on r14's placement gave F19 to F22.
        cells)
      - closed
 
+
+Trunk width and skew of release 1.4
+-----------------------------------
+
+Release 1.3 left two of its own bars open, the trunk width on the new
+trees and the skew at slow. Trials of the trunk stage on r15's router
+database, of a trim on the router's extraction and the build of r16 gave
+F23 to F31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F23
+     - When the trunk stage's patch route left a marker after its last
+       try, every neighbour kept its old wire and only the pieces widened
+       in place stayed. In r15 three markers were left, between a signal
+       net's via on its own pin and a clock piece widened in place, so 125
+       pieces on 55 nets stayed at the minimum width.
+     - medium
+     - Each marker is settled by itself. The clock pieces that the ripping
+       pass widened next to it go back to the default width, or, where
+       there are none, the signal net keeps its routed wire and is held
+       and the pieces whose widening moved it go back. After the route the
+       pieces kept narrow are tried again in place, and a piece that still
+       can't be widened about its centre line is widened to one side by a
+       patch over its whole length.
+     - ``make check-trunk`` on r16 (0 of 483 nets narrow) and the trunk
+       stage's log
+     - closed
+   * - F24
+     - The trunk stage widened Metal2 to Metal5 only, and the router drew
+       some clock pieces on Metal1 (``clk_core_l4_879_clk`` in r15).
+     - low
+     - Metal1 pieces are widened too, with the clock rule's 0.32 um.
+     - ``make check-trunk`` on r16
+     - closed
+   * - F25
+     - A trial's new shapes were checked against the database and not
+       against each other, so two pieces of one trial could leave a gap
+       under the spacing. The stage then put the whole net back to its
+       routed wire (``clk_core_l3_878_clk`` in one trial on r15's router
+       database).
+     - low
+     - The new shapes of a trial are checked against each other, and a gap
+       between them gets a patch like any other.
+     - the trunk stage's log on r16 (no net put back)
+     - closed
+   * - F26
+     - The tree stage sets the macro pairs' lead on placement estimates,
+       and routing moved it. On r15 the leads moved by -0.025 to +0.046 ns
+       from the tree stage to sign-off, and channel 1's pairs set the skew
+       at 0.575 ns. With the pair buffer sized at the tree stage as well,
+       the leads moved by up to 0.09 ns by global route.
+     - medium
+     - A trim stage after the detailed route sizes each pair buffer and the
+       two delay cells ahead of it on the router's own extraction, for a
+       lead of 0.27 ns.
+     - ``make check-clock`` on r16
+     - closed
+   * - F27
+     - The end of the incremental global route takes the detailed wire of
+       a net whose cell changed type and changed back, as the trim's trials
+       do. The patch route then routed those nets, which were not among the
+       changed ones, and the round stopped.
+     - medium
+     - The repair round copies such wires back from its input after the
+       incremental global route has ended.
+     - the trim stage's log on r16
+     - closed
+   * - F28
+     - The tree step moves every clock gate to the centre of its registers
+       after the placement's repair, so enable nets grew long behind small
+       drivers. ``u_input/u_header_gate``'s enable ran 658 um from an
+       ``sg13g2_inv_1`` and read 0.996 ns of slew at r15's sign-off.
+     - low
+     - ``repair_design`` runs again after the tree.
+     - ``make slew-report`` on r16
+     - closed
+   * - F29
+     - The post-route repair keeps a net that its patch route could not
+       route as routed by marking it dont_touch, and the mark stayed in the
+       round's database. In a trial of this release
+       ``g_bank[10].u_bank/men_q`` was kept so in round 1, no later round
+       could buffer it, and the scan input that it drives stayed at
+       +0.050 ns of hold at fast. Four attempts had also left one marker
+       between a held net routed again and a net kept as routed in the
+       attempt before.
+     - medium
+     - The mark is taken off before the round writes its database, so a
+       net is kept as routed for its round only. A round has six attempts,
+       and a register input that ``repair_timing`` leaves under the hold
+       margin, with 0.5 ns of setup to spare, gets a delay cell of its own.
+     - the repair's log and sign-off ``slack`` on r16
+     - closed
+   * - F30
+     - ``repair_design`` times the nets that it repairs on placement
+       estimates, which read the longest macro input nets lighter than the
+       extraction. In the same trial ``g_bank[11]``'s ``A_BM[61]`` read
+       0.6045 ns at sign-off against its 0.5952 ns limit, and the repair had
+       seen the violation and left it.
+     - high
+     - A macro input over its slew limit on the extraction gets a
+       ``sg13g2_buf_4`` of its own in the repair round.
+     - sign-off ``electrical`` on r16
+     - closed
+   * - F31
+     - The post-route repair runs after the trunk stage, and an antenna
+       diode that it adds to a clock net above the leaves makes it route
+       that net again, which the router tapers at a pin. In r16 it put
+       ``ANTENNA_280`` on ``clk_core_channel0``, which is the one net of 483
+       left with a piece at the minimum width.
+     - low
+     - None in this release. The trunk stage's widening could be run again
+       on the clock nets that the repair routes, or the diodes placed ahead
+       of the trunk stage.
+     - ``make check-trunk`` on r16 and ``signoff/pending``
+     - open

@@ -6,7 +6,7 @@ the die edge. Sixteen SRAM strips stand in two rows, with a 325 um spine
 between them, four channels and a 60 um middle gap. The grid and the clock
 trunk are both built around that floorplan. This note gives what a chip
 integrator needs from them. Every figure names the run that measured it.
-Run r15 is the signed-off layout of release 1.3 that the hand-off views are
+Run r16 is the signed-off layout of release 1.4 that the hand-off views are
 built from. The grid has not changed since r05 apart from the ring
 openings and supply pins of r13, so its other shapes are the same in every
 run named here.
@@ -48,14 +48,17 @@ The widths come from three constraints.
   TopMetal1 stripes scales with 1 / (N x w). Our estimate for 27 stripes of
   3.7 um per rail (N x w = 99.9 um) is 7.8 mV at the peak workload, against
   a budget of 1.6% (19.2 mV). Sign-off measured 6.96 mV (0.58%) on VDD and
-  7.12 mV (0.59%) on VSS at 191.0 mW on r12, and 6.57 mV (0.55%) and
-  7.25 mV (0.60%) on r13 with the supply pins of release 1.1.
+  7.12 mV (0.59%) on VSS at 191.0 mW on r12, 6.57 mV (0.55%) and
+  7.25 mV (0.60%) on r13 with the supply pins of release 1.1, and 5.68 mV
+  (0.47%) and 6.32 mV (0.53%) at 174.8 mW on r16.
 * Current density. Every wire and cut is held to 70% of 60% of the
   technology LEF's DC limit at 1.25 times the workload's current. A 3.7 um
   TopMetal1 stripe then carries 23 mA and a 10 um tap 67 mA, about twice
-  the even share. ``make check-current`` on r13 gives a worst of 0.926 of
+  the even share. ``make check-current`` on r13 gave a worst of 0.926 of
   the allowed density, on a Metal1 rail under the channel-3 register
-  tree's buffers (x = 2233.55, y = 669.06 um), the only item above 0.9.
+  tree's buffers (x = 2233.55, y = 669.06 um). With the smaller leaf trees
+  of release 1.3 the worst on r16 is 0.669, on a VDD Metal1 rail at
+  x = 2232.785, y = 1183.140 um.
   These figures rest on typical power and on the SRAM abstract's supply
   pins, so they are estimates.
 * The macros' Metal4 straps. Once a strip is turned, its ``VDD!`` lines run
@@ -190,33 +193,41 @@ Trunk width
 ~~~~~~~~~~~
 
 Clock nets route on Metal4 and Metal5. Every clock net above the leaves,
-487 of the 1,213 clock nets in r15 (r14: 813 of 1,680), carries the rule
+483 of the 1,209 clock nets in r16 (r15: 487 of 1,213), carries the rule
 ``clock_double`` of twice the minimum width and spacing (0.40 um and
-0.42 um on Metal2 to Metal5), for the same 15-year life as the grid. The
-leaf nets keep the default rule. Near every pin the router tapers the rule
-to the minimum width, mostly on a Metal2 piece of 1 to 2.3 um between the
-pin's via and the wide wire. A stage after the detailed route widens those
-pieces wherever the kit's spacing allows (0.21 um, 0.24 um along a
-parallel run over 1 um) and fills the gap to a close piece of the same net.
-Where only another signal net stands in the way, the piece is widened
-anyway and that net is routed again while the clock nets are held. If that
-route leaves markers, the clock pieces at them go back to the default
-width and the route runs again. When markers are still left, every such
-neighbour keeps its old wire and only the pieces widened in place stay.
-That last case is what r15 met: its routes left 17, 5, 3 and 3 markers, so
-the 194 neighbours kept their wires, and 432 of the 487 nets above the
-leaves are double width over their whole length (``make check-trunk``, run
-record r15; r14: 805 of 813). This is open.
+0.42 um on Metal2 to Metal5, 0.32 um and 0.36 um on Metal1), for the same
+15-year life as the grid. The leaf nets keep the default rule. Near every
+pin the router tapers the rule to the minimum width, mostly on a Metal2
+piece of 1 to 2.3 um between the pin's via and the wide wire. A stage after
+the detailed route widens those pieces wherever the kit's spacing allows
+(0.21 um, 0.24 um along a parallel run over 1 um) and fills the gap to a
+close piece of the same net. Where only another signal net stands in the
+way, the piece is widened anyway and that net is routed again while the
+clock nets are held.
 
-In r15 the two trees hold 1,211 cells (``make clock-buffers``; r14: 1,890):
-462 ``sg13g2_buf_2``, 456 ``buf_4``, 73 ``buf_8``, 23 ``buf_16`` (9 of
-them the trunk), one ``buf_1``, 141 clock gates (``sg13g2_slgcp_1``) and
-55 delay cells, with no dummy loads. 108 of the cells, 53 small buffers and
+Where that route leaves a marker, the clock pieces widened next to it go
+back to the default width. Where there are none, as where a signal net's
+via sits on its own pin beside a piece widened in place, that signal net
+keeps its routed wire and is held, and only the pieces that moved it go
+back. After the route the pieces kept narrow are tried again against the
+new wires, and a piece that still can't be widened about its centre line is
+widened to one side, away from what stands beside it, by a patch over its
+whole length. In r16 the stage left all 483 nets double width over their
+whole length, 25 pieces of them by such patches (run record r16). The
+post-route repair then put an antenna diode on ``clk_core_channel0`` and
+routed that net again, so on the final layout 482 of the 483 nets pass
+``make check-trunk`` and the channel 0 tap net keeps one Metal2 piece at
+the minimum width (r15: 432 of 487, r14: 805 of 813). This is open.
+
+In r16 the two trees hold 1,207 cells (``make clock-buffers``; r15: 1,211):
+460 ``sg13g2_buf_2``, 450 ``buf_4``, 73 ``buf_8``, 23 ``buf_16`` (9 of
+them the trunk), five ``buf_1``, 141 clock gates (``sg13g2_slgcp_1``) and
+55 delay cells, with no dummy loads. 104 of the cells, 49 small buffers and
 the 55 delay cells, are the balance's. The ``clk_core`` tree is 9 cells
-deep at most (r14: 13). ``clk_reg`` has a tree of two levels of its own
-in the north-east corner under its pin at x = 2534.88 um, two buffers on
-the port net (one ``sg13g2_buf_8``, one ``buf_2``) and 11 ``sg13g2_buf_2``
-leaf buffers.
+deep at most. ``clk_reg`` has a tree of two levels of its own in the
+north-east corner under its pin at x = 2534.88 um, two buffers on the port
+net (one ``sg13g2_buf_8``, one ``buf_2``) and 11 ``sg13g2_buf_2`` leaf
+buffers.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,7 +237,7 @@ derates on sign-off's SPEFs, which scale the capacitance by 1.12 at slow and
 0.88 at fast. Its own nominal extraction read r07's slow skew 0.2 ns low
 (design review F10), so it no longer has one. The targets are insertion at
 most 3.0 ns and skew within 0.6 ns over every sink, the 32 macro clock pins
-included. These are the figures of r15, with r14's tree beside them.
+included. These are the figures of r16, with r15's beside them.
 
 .. list-table::
    :header-rows: 1
@@ -235,30 +246,30 @@ included. These are the figures of r15, with r14's tree beside them.
      - Insertion (latest sink)
      - Skew over 5,155 sinks
      - Mean register arrival
-     - r14 insertion / skew
+     - r15 insertion / skew
    * - slow
-     - 1.850 ns
-     - 0.575 ns
-     - 1.670 ns
-     - 2.269 / 0.527 ns
+     - 1.856 ns
+     - 0.454 ns
+     - 1.684 ns
+     - 1.850 / 0.575 ns
    * - typ
-     - 1.192 ns
-     - 0.368 ns
-     - 1.081 ns
-     - 1.496 / 0.347 ns
+     - 1.197 ns
+     - 0.291 ns
+     - 1.095 ns
+     - 1.192 / 0.368 ns
    * - fast
-     - 0.813 ns
-     - 0.246 ns
-     - 0.740 ns
-     - 1.044 / 0.246 ns
+     - 0.811 ns
+     - 0.185 ns
+     - 0.752 ns
+     - 0.813 / 0.246 ns
 
-The new trees take 0.42 ns off the insertion at slow. The skew at slow is
-set by the macro pins, which lead the registers by up to 0.395 ns, and by
-the registers' own spread of 0.362 ns. It is 0.048 ns over r14's, which
-release 1.3 was to keep, and this is open (run record r15).
+The skew at slow runs from the earliest macro pin (bank 13's ``A_CLK``,
+1.402 ns) to the latest register (1.856 ns). The macro pins lead the
+registers' mean by 0.239 to 0.282 ns, and the registers themselves spread
+from 1.496 to 1.856 ns.
 
 On ``clk_reg`` the insertion is 0.447, 0.275 and 0.177 ns and the skew
-0.068, 0.041 and 0.024 ns at slow, typ and fast.
+0.061, 0.037 and 0.021 ns at slow, typ and fast.
 
 The port budgets count from the mean register arrival in the fourth column,
 which sign-off reads too. The Liberty models carry the clock's insertion in
@@ -271,30 +282,41 @@ The macro leaf nets leave the tree one level early, so the SRAM clock pins
 run ahead of the registers' mean arrival. That gives the SRAM read path its
 margin at the slow corner. The target is 0.2 to 0.4 ns early at slow, and
 no later than the registers at fast. Each pair of facing macros in a row of
-a channel is clocked by one ``sg13g2_buf_4`` between them, which hangs off
-the channel's tap behind delay cells. The balance first brings each pair
-0.31 ns ahead of its target, in the cells' steps of about 0.1 ns, and the
-delay cell just ahead of each pair buffer then takes the type from a list
-of five that brings the pair closest to 0.30 ns ahead of the registers'
-mean (design review F21). On r14 the lead at this step was within 0.01 ns
-of sign-off's. In r15 it was 0.28 to 0.35 ns at the tree stage.
+a channel is clocked by one pair buffer between them, which hangs off the
+channel's tap behind delay cells. The balance after the tree first brings
+each pair about 0.28 ns ahead of its target, and the tree stage then sizes
+the pair buffer and the delay cell just ahead of it for a 0.26 ns lead on
+the flow's estimates.
+
+Those estimates are not close enough. In r15 routing moved the leads by
+-0.025 to +0.046 ns, and in r16 they read 0.247 to 0.292 ns at the tree
+stage and 0.205 to 0.381 ns at the global route. So a trim stage after the
+detailed route (``flow/macro_trim.tcl``) times every combination of the
+pair buffer (``sg13g2_buf_1`` to ``buf_8``) and the two delay cells ahead
+of it on the router's own extraction, and takes the one nearest a
+0.27 ns lead. The lead sits low in the window because the macro pins are
+the earliest sinks and set the skew. The changed cells are placed and
+routed again as in the post-route repair, ahead of the trunk widening.
+In r16 the trim took the pairs from 0.252 to 0.364 ns to 0.248 to 0.297 ns
+on its own extraction (run record r16).
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
+     - r16
      - r15
      - r14
-     - r09 (aim 0.38 ns)
    * - slow
+     - 0.239 to 0.282 ns early
      - 0.259 to 0.395 ns early
      - 0.292 to 0.362 ns early
-     - 0.411 to 0.500 ns early (over target)
    * - fast
+     - 0.096 to 0.126 ns early
      - 0.082 to 0.173 ns early
      - 0.163 to 0.174 ns early
-     - 0.191 to 0.257 ns early
 
-Channel 1's two pairs lead most, at 0.395 ns, and set the skew at slow.
-Hold at the macro pins keeps the flow's 0.08 ns at fast in every group
-(worst ``A_WEN`` and ``A_REN`` at +0.082 ns, ``make macro-hold``).
+The smaller lead takes some hold margin from the macro inputs, which the
+post-route repair gives back with delay cells (32 in r16). Hold at the
+macro pins keeps the flow's 0.08 ns at fast in every group (worst
+``A_MEN`` at +0.081 ns, ``make macro-hold``).

@@ -7,8 +7,8 @@ edge, the replicator on the east edge, the register port, clocks and resets
 on the north edge and the test pins on the south edge. The supply enters at
 ten TopMetal2 pins per rail along the north and south edges. This note
 gives what a chip team needs to place, connect, time and test the block.
-The views of release 1.3 are built from run r15, and the port budgets, port
-hold margins and scan chain lengths below are r15's. The grid and the clock tree are
+The views of release 1.4 are built from run r16, and the port budgets, port
+hold margins and scan chain lengths below are r16's. The grid and the clock tree are
 described in Yasso-MRC power grid and clock trunks, and the behaviour at
 the ports in Yasso-MRC interface.
 
@@ -199,7 +199,7 @@ with a helper of the sign-off command, which a chip team does not have. The
 SDC views have it resolved to numbers, one file per mode and corner. Each
 budget counts from one reference register whose arrival is nearest the
 mean, at its late arrival for a maximum delay and its early arrival for a
-minimum delay. For r15 these are:
+minimum delay. For r16 these are:
 
 .. list-table::
    :header-rows: 1
@@ -209,30 +209,30 @@ minimum delay. For r15 these are:
      - ``clk_core``, late / early (mbist)
      - ``clk_reg``, late / early
    * - slow
-     - 1.7531 / 1.5861 ns
-     - 1.7494 / 1.5828 ns
-     - 0.4336 / 0.3923 ns
+     - 1.7683 / 1.5999 ns
+     - 1.7639 / 1.5959 ns
+     - 0.4366 / 0.3950 ns
    * - typ
-     - 1.1353 / 1.0272 ns
-     - 1.1338 / 1.0258 ns
-     - 0.2675 / 0.2420 ns
+     - 1.1493 / 1.0398 ns
+     - 1.1468 / 1.0376 ns
+     - 0.2691 / 0.2435 ns
    * - fast
-     - 0.7769 / 0.7029 ns
-     - 0.7767 / 0.7027 ns
-     - 0.1745 / 0.1578 ns
+     - 0.7896 / 0.7144 ns
+     - 0.7885 / 0.7134 ns
+     - 0.1752 / 0.1585 ns
 
-For example, the parser's 3.6 ns becomes ``set_input_delay -max 5.3531``
+For example, the parser's 3.6 ns becomes ``set_input_delay -max 5.3683``
 on ``clk_core`` in ``yasso_mrc_func_slow.sdc``, and the replicator's 4.0 ns
-becomes ``set_output_delay -max 2.2469``. The shift mode uses the func
+becomes ``set_output_delay -max 2.2317``. The shift mode uses the func
 figures. Read on the timing netlist with the same corner's SPEF, every one
 of the nine SDC views gives the source constraints' worst setup and hold
-slack within 0.1 ps (``make views`` on r15).
+slack within 0.1 ps (``make views`` on r16).
 
 Hold margin at the ports
 ------------------------
 
 The table gives the worst hold slack of each port group at the fast corner
-on r15, with sign-off's parasitics and the SDC views, so with the 0 ns
+on r16, with sign-off's parasitics and the SDC views, so with the 0 ns
 minimum delays and the 0.05 ns hold uncertainty already counted. An input
 group with slack ``s`` still holds if its data changes up to ``s`` before
 the mean clock arrival. An output group with slack ``s`` meets a receiver
@@ -247,39 +247,39 @@ that asks up to ``s`` of hold beyond the 0.05 ns.
      - mbist
      - Worst port
    * - parser inputs
-     - 0.244 ns
-     - 0.244 ns
-     - 0.244 ns
-     - ``hdr_data[223]``
+     - 0.257 ns
+     - 0.257 ns
+     - 0.261 ns
+     - ``hdr_valid``
    * - ``hdr_ready``
-     - 0.326 ns
-     - 0.326 ns
-     - 0.326 ns
+     - 0.305 ns
+     - 0.305 ns
+     - 0.306 ns
      -
    * - replicator outputs
-     - 0.151 ns
-     - 0.151 ns
-     - 0.151 ns
+     - 0.154 ns
+     - 0.154 ns
+     - 0.155 ns
      - ``res_count[3]``
    * - register inputs
-     - 0.128 ns
-     - 0.128 ns
-     - 0.128 ns
-     - ``reg_wdata[0]``
+     - 0.129 ns
+     - 0.129 ns
+     - 0.129 ns
+     - ``reg_addr[10]``
    * - register outputs
-     - 0.203 ns
-     - 0.203 ns
-     - 0.203 ns
-     - ``reg_rdata[1]``
+     - 0.213 ns
+     - 0.213 ns
+     - 0.213 ns
+     - ``reg_ack``
    * - test inputs
-     - 0.087 ns
-     - 0.087 ns
-     - 0.087 ns
-     - ``scan_in[3]``
+     - 0.107 ns
+     - 0.107 ns
+     - 0.106 ns
+     - ``scan_in[6]``
    * - test outputs
-     - 0.258 ns
-     - 0.258 ns
-     - 0.258 ns
+     - 0.259 ns
+     - 0.259 ns
+     - 0.260 ns
      - ``scan_out[5]``
 
 The resets have no hold check. ``make views-margins`` writes this table at
@@ -299,7 +299,7 @@ writes an SRAM. There are eight chains from ``scan_in[k]`` to
 
    * - Chains
      - Clock
-     - Length (r15 netlist)
+     - Length (r16 netlist)
    * - 0
      - ``clk_core``
      - 731 flops
@@ -327,7 +327,7 @@ Memory BIST runs March C- on all sixteen SRAMs at the functional clock:
    ``hdr_ready`` rises. The tables are overwritten, so the host must write
    every rule again before enabling it.
 
-The scan shift and BIST simulations pass on the r15 netlist (``make
+The scan shift and BIST simulations pass on the r16 netlist (``make
 sim-scan``, ``make sim-mbist``), and the BIST fails as it should with the
 faulty SRAM model.
 
@@ -486,17 +486,17 @@ no arcs, because the func SDC holds them by case analysis.
 What is estimated or open
 -------------------------
 
-These items come from run r15.
+These items come from run r16.
 
-* The clock skew at slow is 0.575 ns over every sink, the macro pins
-  included, within 0.6 ns but 0.048 ns over release 1.2's 0.527 ns. The
-  insertion is 0.42 ns shorter than in release 1.2, so the port budgets
-  above moved by as much.
-* The clock trunk rule is not kept on 55 of the 487 nets above the leaves,
-  each on a Metal2 piece near a buffer pin.
+* The clock skew at slow is 0.454 ns over every sink, the macro pins
+  included. The macro pins lead the registers' mean by 0.239 to 0.282 ns
+  at slow, less than in release 1.3 (up to 0.395 ns), and the port budgets
+  above moved by up to 0.015 ns with the registers' mean.
+* The clock trunk rule is not kept on one of the 483 nets above the
+  leaves, ``clk_core_channel0``, on a Metal2 piece near a buffer pin.
 * IR drop and current density rest on the SRAM's LEF abstract and on the
   typical corner's power, so they are estimates inside the macros. One
-  Metal1 rail is at 0.677 of the allowed current density.
+  Metal1 rail is at 0.669 of the allowed current density.
 * The timing models give setup and hold at one stated transition per
   corner and take the clock pins as an ideal edge (see Timing models).
 * The LEF gives no metal area inside the block for the antenna check at

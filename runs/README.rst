@@ -35,6 +35,11 @@ The repository holds no tags.
      - r15
      - SIGNOFF PASS with the release bars
      - same ``6_final.odb`` (run record r15)
+   * - 1.4
+     - cc4ca92
+     - r16
+     - SIGNOFF PASS with the release bars
+     - see run record r16
 
 Run table
 ---------
@@ -206,3 +211,13 @@ the run did not reach that stage. Each run has a record beside this file.
      - 0 (kit deck)
      - 712,147
      - 37,601 without fill (sign-off count)
+   * - r16 release 1.4, trunk widened per marker and to one side, macro trim on the router's extraction
+     - 0ac22dc / a8f467f
+     - GDS, full sign-off with the release bars: SIGNOFF PASS
+     - +0.314 sign-off (func, slow)
+     - 0
+     - +0.081 sign-off (fast)
+     - 0
+     - 0 (kit deck)
+     - 713,097
+     - 37,676 without fill (sign-off count)

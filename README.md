@@ -8,46 +8,54 @@ gives the replicator the match vector of up to 128 ternary rules, the first
 match, the match count and the union of the matched rules' tool-port masks.
 It is one flat block, `yasso_mrc`, on IHP SG13G2.
 
-![Routed layout, run r15](runs/r15_routed.png)
+![Routed layout, run r16](runs/r16_routed.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the layout of run r15, signed off by `signoff run
+Release 1.4 is the layout of run r16, signed off by `signoff run
 signoff/yasso_mrc.toml --release` with SIGNOFF PASS (30 checks passed; not
 applicable: frozen, rebuilt, levels and faults, which this block has none
 of). The RTL is that of commit 0ac22dc, unchanged since release 1.0, and
-the testbench is release 1.2's, which sign-off's lock check holds. The flow
-is that of commit b4e2b96, and release 1.3 is commit 6810947, which adds
-the run's recorded figures. Later commits change only documents and run
-records. The releases, their commits and runs are listed in
-`runs/README.rst`.
+the testbench is release 1.2's, which sign-off's lock check holds. Release 1.4
+is commit cc4ca92, which adds the run's recorded figures to the flow of
+commit a8f467f. Later commits change only documents and run records. The
+releases, their commits and runs are listed in `runs/README.rst`.
 
-What changed from 1.2, and why:
+What changed from 1.3, and why:
 
-- Leaf clock trees built for power. In 1.2 the flow's tree builder made
-  the trees below the six taps out of 1,414 `sg13g2_buf_16`, with 212
-  dummy loads, and the clock network took 23.06 mW of the workload's
-  191.0 mW. `flow/leaf_trees.tcl` now builds them ahead of the flow's tree
-  step: sinks grouped in eights by position within the fanout limit, each
-  buffer sized to its load from `sg13g2_buf_1` to `buf_16`, the clock
-  gates joining the level that their own branch's delay matches, and no
-  dummy loads. The balance after the tree puts one delay cell on a whole
-  early branch rather than one per leaf, and trims the cell ahead of each
-  macro pair buffer. The clock network now takes 7.09 mW (-69%), and the
-  tree has 1,211 cells, 9 levels deep (design review F19 to F22; the grid
-  and clock note describes the trees).
-- Clock power reports. `make clock-power` splits sign-off's clock power by
-  level, cell type and net, and `make clock-estimate` gives the same split
-  at the tree stage or at global route on the workload's clock gate
-  activity (`flow/clock_activity.tsv`), within 4% of sign-off's total on
-  r14. `make clock-picture` draws the tree.
-- Scan-input hold. Where the post-route repair's patch route leaves a
-  marker beside a held signal net, that net is now routed again with the
-  changed nets, and the untouched-net check counts it as touched (F17).
-  In r15 four such nets were routed again, none was kept as routed, and
-  hold at fast is +0.082 ns in every mode.
-- The trunk stage repeats its patch route with the clock pieces at the
-  markers narrowed, up to three more times.
+- Clock trunk width. Release 1.3 kept the double-width clock rule over the
+  whole length of 432 of its 487 nets above the leaves, because the trunk
+  stage's patch route left markers and then gave back every widening that
+  had moved a neighbour. The stage now settles each marker by itself: the
+  clock pieces widened next to it go back, or, where a signal net's via
+  sits on its own pin there, that net keeps its wire and only the pieces
+  that moved it go back. The pieces kept narrow are tried again after the
+  route, and a piece that still can't be widened about its centre line is
+  widened to one side by a patch over its whole length. Metal1 pieces are
+  widened too. The stage left all 483 nets above the leaves of r16 double
+  width over their whole length (design review F23 to F25), and the
+  post-route repair then routed one of them again (see Open).
+- Skew at slow. In release 1.3 the macro pairs' lead on the registers was
+  set at the tree stage, and routing moved it by up to 0.05 ns, so channel
+  1's pairs set the skew at 0.575 ns. A trim stage after the detailed route
+  now sizes each pair buffer and the two delay cells ahead of it on the
+  router's own extraction, for a lead of 0.27 ns. The skew at slow is
+  0.454 ns (F26, F27).
+- Post-route repair. A net that the repair's patch route could not route
+  stayed dont_touch to the end of the stage, which left a scan input at
+  +0.050 ns of hold in a trial; it is now kept as routed for its round
+  only. A macro input over its slew limit on the extraction gets a buffer
+  of its own, since `repair_design`, which times the nets that it repairs
+  on placement estimates, left one at 0.6045 ns against the macro's
+  0.5952 ns (F29, F30). A round has six attempts.
+- Slew after the tree. The tree step moves the clock gates after the
+  placement's repair, which left the header gate's enable at 0.996 ns of
+  slew. The slew repair now runs again after the tree, and `make
+  slew-report`, part of `make signoff`, counts the pins over the flow's
+  0.75 ns aim (104 in r16, r15 86) and fails above release 1.3's
+  count (F28), which it does on r16 (see Open).
+- `make clock-picture` labels the picture with the run and the database's
+  stage, not the build folder's path.
 
 The release contains the GDS, the netlists, the abstract, the Liberty, SPEF
 and SDC views per corner and mode (`make views`, every view read back), the
@@ -56,57 +64,56 @@ clock note in `doc/`.
 
 ## Targets and results
 
-All figures come from run r15 (RTL 0ac22dc, flow b4e2b96) and its sign-off
+All figures come from run r16 (RTL 0ac22dc, flow a8f467f) and its sign-off
 run with the release bars, unless the row names another source. The clock
 rows are on sign-off's parasitics, read with `make check-clock`. Run record
-r15 compares every bar with r14.
+r16 compares every bar with r15.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Key rate | 62.5 Mkeys/s | 62.5 Mkeys/s | r15 sign-off, test=workload |
-| Latency | at most 10 cycles | 8 cycles | r15 sign-off, bench |
-| Rule write, idle | at most 600 cycles | 534 cycles | r15 sign-off, bench |
-| Outline | 1.5:1, 53% utilization, die at most 5,684,000 um2 | die 2919.36 x 1946.70 um (5,683,118 um2), core 2858.88 x 1886.22 um, 53.1% at floorplan (as r14), 57.7% after routing | r15 |
-| Instances as placed | about 32,000 | 37,601 without fill (size limit 48,000) | r15 sign-off |
-| Setup, all modes and corners | met | +0.227 ns at slow (func and mbist), +2.439 ns in shift; TNS 0 | r15 sign-off |
-| Hold, all modes and corners | met | +0.082 ns at fast in every mode, above the flow's 0.08 ns | r15 sign-off |
-| Slew, capacitance, fan-out | within limits | 0 pins over; worst macro pin slew 0.560 ns against 0.595 | r15 sign-off |
-| Clock insertion / skew, slow | 3.0 ns / 0.6 ns, skew no larger than r14's 0.527 ns | 1.850 / 0.575 ns (0.048 ns over r14's skew, open); typ 1.192 / 0.368 ns, fast 0.813 / 0.246 ns | r15, `make check-clock` |
-| Macro clock pins early | 0.2 to 0.4 ns at slow, not late at fast | 0.259 to 0.395 ns at slow, 0.082 to 0.173 ns at fast | r15, `make check-clock` |
-| Macro input hold (design review R11) | at or above zero, and the flow's 0.08 ns | every group at or above 0.08 ns; worst `A_WEN` and `A_REN` +0.082 ns at fast | r15, `make macro-hold` |
-| Clock trunk width | twice the minimum over the whole length | 432 of 487 nets (88.7%; r14 805 of 813, 99.0%), 55 keep a Metal2 piece at the minimum width (open) | r15, `make check-trunk` |
-| Supply pins | five taps per rail on TopMetal2, north and south | 10 per rail, every pin reaching the die edge on TopMetal2 | r15, `make check-floorplan` |
-| DRC (kit deck), LVS, antennas | clean | 0 markers, LVS pass, 0 antenna nets, 0 router violations | r15 sign-off |
-| Power, peak workload | | 174.8 mW (typical): macros 138.0, registers 18.4, combinational logic 11.3, clock network 7.1 mW (r14: 23.1) | r15 sign-off, `make power-groups` |
-| Clock network power | at most 13.8 mW, aim 11.5 mW | 7.09 mW | r15, `make power-groups` |
-| Static IR drop | 1.6% at the workload's power | 0.52% VDD (6.21 mV), 0.53% VSS (6.32 mV) | r15 sign-off |
-| Current density | 70% of 60% of the DC limit at 1.25 times the current, no worse than r14's 0.924 | worst 0.677 of the allowed density (VDD Metal1 rail) | r15, `make check-current` |
-| Scan shift, eight chains, final netlist | every chain | 8 of 8, 5,208 flops | r15, `make sim-scan` |
-| Memory BIST, final netlist | passes; fails on a faulty macro | pass in 11,268 edges; the faulty model fails | r15, `make sim-mbist` |
+| Key rate | 62.5 Mkeys/s | 62.5 Mkeys/s | r16 sign-off, test=workload |
+| Latency | at most 10 cycles | 8 cycles | r16 sign-off, bench |
+| Rule write, idle | at most 600 cycles | 534 cycles | r16 sign-off, bench |
+| Outline | 1.5:1, 53% utilization, die at most 5,684,000 um2 | die 2919.36 x 1946.70 um (5,683,118 um2), core 2858.88 x 1886.22 um, 53.1% at floorplan (as r15), 57.8% after routing | r16 |
+| Instances as placed | about 32,000 | 37,676 without fill (size limit 48,000) | r16 sign-off |
+| Setup, all modes and corners | met | +0.314 ns at slow (func and mbist), +1.623 ns in shift; TNS 0 | r16 sign-off |
+| Hold, all modes and corners | met | +0.081 ns at fast in func and mbist, +0.082 ns in shift, at the flow's 0.08 ns | r16 sign-off |
+| Slew, capacitance, fan-out | within limits | 0 pins over; worst macro pin slew 0.517 ns against 0.595 | r16 sign-off |
+| Slew over the flow's 0.75 ns aim, slow | no more than release 1.3's 86 pins | 104 pins on 31 nets (open) | r16, `make slew-report` |
+| Clock insertion / skew, slow | 3.0 ns / 0.6 ns, skew at most r14's 0.527 ns, aim 0.50 ns | 1.856 / 0.454 ns; typ 1.197 / 0.291 ns, fast 0.811 / 0.185 ns | r16, `make check-clock` |
+| Macro clock pins early | 0.2 to 0.4 ns at slow, not late at fast | 0.239 to 0.282 ns at slow, 0.096 to 0.126 ns at fast | r16, `make check-clock` |
+| Macro input hold (design review R11) | at or above zero, and the flow's 0.08 ns | every group at or above 0.08 ns; worst `A_MEN` +0.081 ns at fast | r16, `make macro-hold` |
+| Clock trunk width | twice the minimum over the whole length | 482 of 483 nets; `clk_core_channel0` keeps a Metal2 piece at the minimum width (open, F31) | r16, `make check-trunk` |
+| Supply pins | five taps per rail on TopMetal2, north and south | 10 per rail, every pin reaching the die edge on TopMetal2 | r16, `make check-floorplan` |
+| DRC (kit deck), LVS, antennas | clean | 0 markers, LVS pass, 0 antenna nets, 0 router violations | r16 sign-off |
+| Power, peak workload | | 174.8 mW (typical): macros 138.0, registers 18.4, combinational logic 11.3, clock network 7.05 mW | r16 sign-off, `make power-groups` |
+| Clock network power | at most 7.8 mW (release 1.3: 7.09 mW) | 7.05 mW | r16, `make power-groups` |
+| Static IR drop | 1.6% at the workload's power | 0.47% VDD (5.68 mV), 0.53% VSS (6.32 mV) | r16 sign-off |
+| Current density | 70% of 60% of the DC limit at 1.25 times the current, worst ratio at most 0.70 | worst 0.669 of the allowed density (VDD Metal1 rail) | r16, `make check-current` |
+| Scan shift, eight chains, final netlist | every chain | 8 of 8, 5,208 flops | r16, `make sim-scan` |
+| Memory BIST, final netlist | passes; fails on a faulty macro | pass in 11,268 edges; the faulty model fails | r16, `make sim-mbist` |
 | Outputs known after reset (Icarus) | no X or Z | 14 of 14 checks | RTL of 0ac22dc, `make sim-four-state` |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 98.3% lines, 97.8% branches; 28 of 30 and 18 of 20 | r15 sign-off |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 98.3% lines, 97.8% branches; 28 of 30 and 18 of 20 | r16 sign-off |
 
 ## What is closed and what is open
 
-The design is signed off: run r15 gives SIGNOFF PASS with the release bars.
-Two bars of release 1.3 are not met, the clock skew at slow against r14's
-figure and the trunk width (see Open). Every own check of `make signoff`
-and its bad case passes apart from the trunk width. `make signoff NUM_CORES=8
-SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--release` built release 1.3 in a clone of
-main with an empty `build/` and an empty HOME, brought forward once to the
-trunk stage's commit. `make signoff NUM_CORES=8 SIGNOFF_JOBS=7` in a
-second clean clone of commit 6810947, with an empty `build/` and HOME,
-rebuilt the same `6_final.odb` and netlist from synthesis on in 1 hour 42
-minutes of flow; the GDS differs only in its header dates. Its sign-off
-gave SIGNOFF PASS, and its own checks the same results as release 1.3's,
-in 3 hours 7 minutes in all (run record r15).
+The design is signed off: run r16 gives SIGNOFF PASS with the release bars.
+Of release 1.4's own bars, the skew, the clock power, setup, hold, the
+electrical limits, current density and IR drop are met. Two are not: one of
+the 483 clock nets above the leaves keeps a piece at the minimum width, and
+the slew report counts 104 pins over the flow's 0.75 ns aim against its
+bound of 86, so `make slew-report` fails (see Open). Every other own check
+of `make signoff` and its bad case passes. The fresh-clone rebuild of the release commit is described in run record
+r16.
 
 Closed: the specification, interface and review table; the RTL; the
 testbench with its reference model; coverage and mutants, with every
 surviving mutant argued in the design review; constraints for `func`,
 `shift` and `mbist`; the flow to GDS with a database and make target per
-stage; leaf clock trees sized to their loads, with the clock network's
-power cut by 69%; the flow's estimates and extraction correlated with
+stage; leaf clock trees sized to their loads, with the clock network at
+7.05 mW; the macro clock lead set on the router's extraction, and the skew
+at slow under 0.5 ns; the trunk stage, which leaves every net above the
+leaves double width; the flow's estimates and extraction correlated with
 sign-off; setup, hold, slew, capacitance and fan-out in every mode and
 corner, with the flow's margins; a post-route repair that routes again only
 what it changes and the held neighbours at its markers, with a check that
@@ -122,33 +129,35 @@ simulations; the CI.
 
 Open:
 
-- Clock skew at slow: 0.575 ns, within sign-off's 0.6 ns but 0.048 ns over
-  r14's 0.527 ns, which this release was to keep. It runs from channel 1's
-  macro clock pins, 0.395 ns ahead of the registers' mean, to the latest
-  register. The trim ahead of each macro pair picks one of five delay cell
-  types, and the nearest left channel 1's pairs 0.05 ns further ahead than
-  the others (run record r15).
-- Clock trunk width: 55 of the 487 clock nets above the leaves keep a
-  Metal2 piece at the minimum width. The trunk stage's patch route left 3
-  markers after four tries, so every neighbour kept its old wire and only
-  the pieces widened in place stayed. The row stays in `signoff/pending`.
+- Clock trunk width: `clk_core_channel0` keeps a Metal2 piece at the
+  minimum width. The trunk stage left all 483 nets double width, but the
+  post-route repair then put an antenna diode on that tap net and routed it
+  again, and the router tapered the rule at a pin (design review F31). The
+  row stays in `signoff/pending`. Running the trunk stage's widening again
+  on the clock nets that the repair routes would close it.
+- Slew over the flow's aim: `make slew-report` counts 104 pins over 0.75 ns
+  at slow (r15: 86, by hand), inside the kit's 2.5074 ns. The header gate's
+  enable, r15's worst, is no longer among them. The rise is two nets that
+  the post-route repair split for fan-out, a count that includes antenna
+  diodes, each behind an `sg13g2_buf_1` over about a millimetre (1.108 ns).
+  The other 29 nets are r15's long channel nets. The item has a row in
+  `signoff/pending`.
 - Not checked: sign-off leaves out the kit's extra DRC rules and the
   density rules for a release of this size, and reads the SRAMs as black
   boxes in DRC and LVS.
-- Weaknesses: 86 pins read 0.75 to 1.00 ns of slew at slow on sign-off's
-  parasitics (r14: 101), over the 0.75 ns that the flow aims at ahead of
-  routing but inside the kit's 2.5074 ns, which the post-route repair
-  holds. The worst is the header clock gate's enable input. The current-density and IR figures rest
-  on typical power and on the SRAM abstract's supply pins, so they are
-  estimates. The timing models give setup and hold at one stated input
-  transition per corner, with no transition axis. The clock estimate reads
-  the wire 13% to 35% heavy (r14). The bench cannot see a BIST controller
-  that stops writing, because the kit's macro model answers a write-through
-  read with the expected pattern. In RTL simulation from a random start
-  with the reset already low at time zero, flops behind a closed clock gate
-  keep their start value (seen with some Verilator seeds, not in sign-off's
-  runs). The trunk stage's fourth patch route repeats the third when
-  nothing was left to narrow.
+- Weaknesses: the current-density and IR figures rest on typical power and
+  on the SRAM abstract's supply pins, so they are estimates. The timing
+  models give setup and hold at one stated input transition per corner,
+  with no transition axis. The clock estimate reads the wire 13% to 35%
+  heavy (r14), and the tree stage's macro lead moved by up to 0.09 ns by
+  global route in r16, which is why the trim runs on the router's
+  extraction. The bench cannot see a BIST controller that stops writing,
+  because the kit's macro model answers a write-through read with the
+  expected pattern. In RTL simulation from a random start with the reset
+  already low at time zero, flops behind a closed clock gate keep their
+  start value (seen with some Verilator seeds, not in sign-off's runs).
+  The post-route repair needed five attempts for its first round in r16,
+  27 minutes in all.
 
 ## RTL freeze
 
@@ -175,22 +184,24 @@ command installed on the machine; only its SIGNOFF PASS counts as signed off.
     make clock-buffers           # clock cells by clock, level and cell type
     make clock-power             # clock power by level, cell type and net, from sign-off's power step
     make clock-estimate          # the same on estimates at the tree stage (CLOCK_ESTIMATE_ODB, _PARASITICS for global route)
-    make clock-picture           # picture of the clock trees (CLOCK_PICTURE_ODB)
+    make clock-picture RUN=r16   # picture of the clock trees (CLOCK_PICTURE_ODB), labelled with the run
+    make slew-report             # pins over the flow's 0.75 ns slew aim at slow, on sign-off's parasitics
     make route-report            # the flow's worst setup and hold endpoints per mode and corner
     make views                   # GDS, LEF, Liberty, SPEF and SDC per corner, netlists, each read back
     make views-bad               # each view check on its bad input
     make signoff                 # gds, signoff run, every own check and its bad case, views
     signoff run signoff/yasso_mrc.toml --only design,bench
 
-The route target runs the detailed route, the trunk widening and the
-post-route repair as steps with a database each (`5_2_route_drt.odb`,
-`5_2_route_trunk.odb`, `5_2_route.odb`), and a change to a later step
-starts from its input. In r15, on 8 threads, the stages took 17 minutes
-from synthesis to the global route, 42 for the detailed route, 42 for the
-trunk stage (four patch routes), 6 for the post-route repair and about 7
-for filler cells, the final report and the GDS. The sign-off run with the
-release bars took 14 minutes with 7 jobs, and all of `make signoff` 32.
-Results repeat exactly only at the same thread count, though the router's
+The route target runs the detailed route, the macro pair trim, the trunk
+widening and the post-route repair as steps with a database each
+(`5_2_route_drt.odb`, `5_2_route_trim.odb`, `5_2_route_trunk.odb`,
+`5_2_route.odb`), and a change to a later step starts from its input. In
+r16, on 8 threads, the tree stage took 3 minutes, the global route 3, the
+detailed route 33, the trim 10, the trunk stage 11 (two patch routes), the
+post-route repair 27 and about 9 went to filler cells, the final report
+and the GDS. Synthesis to placement was not run again in r16 (r15 took 17
+minutes from synthesis to the global route). The sign-off run with the
+release bars took 14 minutes with 7 jobs. Results repeat exactly only at the same thread count, though the router's
 database of r14 on 8 threads was the same as r13's on 14. A change that
 moves the main figures needs a run with `--record` of its own (the command
 refuses it together with `--release`), and the new `runs/signoff.csv`
