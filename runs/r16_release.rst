@@ -182,9 +182,10 @@ that includes the antenna diodes (sign-off leaves them out). Each got an
 about a millimetre, which read 1.108 ns. Their 18 pins are the whole rise
 from 86 to 104; the other 29 nets over the aim are the long channel nets of
 r15 (capture registers of banks 9 and 10 into the next bank's scan input,
-``write_mask`` lines and ``u_combine`` gates). The fix would be to run
-``repair_design`` there without its fan-out repair, or with the diodes left
-out of the count; it was not tried in this release.
+``write_mask`` lines and ``u_combine`` gates). Buffering the macro inputs
+ahead of ``repair_design``, so that it runs only on what is left, or
+leaving the diodes out of its fan-out count would avoid the two splits.
+Neither was tried in this release.
 
 Power, area and instances against r15 (sign-off, typical corner, the
 workload):
@@ -251,7 +252,8 @@ Written when the rebuild has ended.
 CI
 --
 
-Written when CI has run.
+``.ci/run`` passed from a clean clone of cc4ca92 with an empty HOME (6
+passed, 0 failed, 438 s).
 
 What was not run
 ----------------

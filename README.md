@@ -157,7 +157,9 @@ Open:
   already low at time zero, flops behind a closed clock gate keep their
   start value (seen with some Verilator seeds, not in sign-off's runs).
   The post-route repair needed five attempts for its first round in r16,
-  27 minutes in all.
+  27 minutes in all. The header line of each SDC view names the path of
+  the database it was written from on the build machine, as the clock
+  picture did before this release.
 
 ## RTL freeze
 
