@@ -99,12 +99,14 @@ r16 compares every bar with r15.
 
 The design is signed off: run r16 gives SIGNOFF PASS with the release bars.
 Of release 1.4's own bars, the skew, the clock power, setup, hold, the
-electrical limits, current density and IR drop are met. Two are not: one of
-the 483 clock nets above the leaves keeps a piece at the minimum width, and
-the slew report counts 104 pins over the flow's 0.75 ns aim against its
-bound of 86, so `make slew-report` fails (see Open). Every other own check
-of `make signoff` and its bad case passes. The fresh-clone rebuild of the release commit is described in run record
-r16.
+electrical limits, current density and IR drop are met. The trunk width is
+met only in the release's fallback form of at most r14's eight nets, each
+named with its cause: one of the 483 clock nets above the leaves keeps a
+piece at the minimum width, so `make check-trunk` fails on it. The new slew
+report counts 104 pins over the flow's 0.75 ns aim against its bound of 86,
+so `make slew-report` fails too (see Open). Every other own check of `make
+signoff` and its bad case passes. The fresh-clone rebuild of the release
+commit is described in run record r16.
 
 Closed: the specification, interface and review table; the RTL; the
 testbench with its reference model; coverage and mutants, with every
