@@ -143,8 +143,9 @@ of ``make signoff`` on sign-off's parasitics:
 ============================== ======================== ================================ =========
 Bar                            r15                      r16                              Met
 ============================== ======================== ================================ =========
-Trunk width, nets above the    432 of 487               482 of 483 (0 narrow after the   no, 1 net
-leaves                                                  trunk stage)                     (F31)
+Trunk width, nets above the    432 of 487               482 of 483 (0 narrow after the   1 net left,
+leaves                                                  trunk stage)                     at most 8
+                                                                                         (F31)
 Skew, slow                     0.575 ns                 0.454 ns (bar 0.527, aim 0.50)   yes, aim
 Skew, typ / fast               0.368 / 0.246 ns         0.291 / 0.185 ns                 yes
 Insertion, slow / typ / fast   1.850 / 1.192 / 0.813 ns 1.856 / 1.197 / 0.811 ns         yes
