@@ -13,6 +13,13 @@ gave SIGNOFF PASS yasso_mrc: 30 passed (not applicable: frozen, rebuilt,
 levels, faults). A fresh clone of cc4ca92 rebuilt the layout from synthesis
 (see Rebuild from a fresh clone).
 
+The trim stage of r16 ran before commit a8f467f, with the repair round's
+earlier scripts. These leave the dont_touch mark of a net kept as routed in
+the database (design review F29), so ``clk_core_channel3``, kept as routed in
+the trim's second attempt, carries the mark in r16's later databases. Its
+content stamp was brought up to date by hand rather than the stage run
+again.
+
 On 8 threads the tree stage took 3 minutes, the global route 3, the
 detailed route 33, the new trim stage 10, the trunk stage 11 (two patch
 routes), the post-route repair 27 (round 1 needed five attempts) and the
