@@ -196,7 +196,7 @@ leaving the diodes out of its fan-out count would avoid the two splits.
 After the release the first was tried on a scratch copy of the repair
 scripts, on r16's trunk database at 6 threads: ``repair_design`` did not
 run, no fan-out buffer was added, and the repair converged in three rounds
-(4, 1 and 1 attempts) with the flow's hold at fast +0.081 ns. That trial
+(4, 2 and 1 attempts) with the flow's hold at fast +0.081 ns. That trial
 was not extracted as sign-off extracts or carried to a layout, so its slew
 count is not known, and the change is not in the flow.
 
