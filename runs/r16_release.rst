@@ -260,7 +260,33 @@ buffers take 0.066 mW (r15: 0.083) with four of them now ``buf_1`` and
 Rebuild from a fresh clone
 --------------------------
 
-Written when the rebuild has ended.
+A clone of commit cc4ca92, with an empty ``build/`` and an empty HOME, was
+started on ``make signoff NUM_CORES=8 SIGNOFF_JOBS=7
+SIGNOFF_FLAGS=--release`` from synthesis on, while r16's own sign-off ran.
+Its flow reached the GDS in 1 hour 40 minutes (16 minutes to the global
+route, 33 for the detailed route, 9 for the trim, 11 for the trunk stage,
+27 for the post-route repair and 5 for the final steps). Its logs of the
+trim, trunk and repair steps match r16's line for line apart from run
+times, and it rebuilt the same layout:
+
+======================== ========================== ==========================
+File                     r16                        fresh clone
+======================== ========================== ==========================
+``4_cts.odb``            d09b9b9c2433...            same
+``5_2_route_drt.odb``    cd9e7cffd436...            same
+``6_final.v``            2bbaf9bcf663...            same
+``6_final.def``          af2b583dbb90...            same
+``6_final.sdc``          e07017954ff5...            same
+``6_final.odb``          8c6f5c02147c...            dd422792b121..., 1 byte
+======================== ========================== ==========================
+
+The final databases have the same length and differ in one byte, the
+dont_touch mark of ``clk_core_channel3`` that r16's trim stage left with the
+earlier scripts (see above). Every database from the trim stage on differs
+in that byte alone. ``5_1_grt.odb`` differs in 563 bytes of the same length,
+as in r15's rebuild (586), while the detailed route's database is the same. The GDS differs only in the date fields of its library and
+structure headers (1,344 bytes, all in BGNLIB and BGNSTR records).
+Its sign-off run and own checks were still running when this was written.
 
 CI
 --
