@@ -105,8 +105,12 @@ named with its cause: one of the 483 clock nets above the leaves keeps a
 piece at the minimum width, so `make check-trunk` fails on it. The new slew
 report counts 104 pins over the flow's 0.75 ns aim against its bound of 86,
 so `make slew-report` fails too (see Open). Every other own check of `make
-signoff` and its bad case passes. The fresh-clone rebuild of the release
-commit is described in run record r16.
+signoff` and its bad case passes. `make signoff NUM_CORES=8 SIGNOFF_JOBS=7
+SIGNOFF_FLAGS=--release` in a clean clone of commit cc4ca92, with an empty
+`build/` and HOME, rebuilt the same layout from synthesis on in 1 hour 40
+minutes of flow: the netlist and DEF are equal, the GDS differs only in its
+header dates, and the final database in one byte, a dont_touch mark that
+r16's trim stage left with the scripts before a8f467f (run record r16).
 
 Closed: the specification, interface and review table; the RTL; the
 testbench with its reference model; coverage and mutants, with every
