@@ -39,7 +39,7 @@ The repository holds no tags.
      - cc4ca92
      - r16
      - SIGNOFF PASS with the release bars
-     - same layout: ``6_final.v`` and DEF equal, ``6_final.odb`` one byte apart (run record r16)
+     - same layout: ``6_final.v`` and DEF equal, ``6_final.odb`` one byte apart; SIGNOFF PASS (run record r16)
 
 Run table
 ---------

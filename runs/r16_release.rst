@@ -286,7 +286,13 @@ earlier scripts (see above). Every database from the trim stage on differs
 in that byte alone. ``5_1_grt.odb`` differs in 563 bytes of the same length,
 as in r15's rebuild (586), while the detailed route's database is the same. The GDS differs only in the date fields of its library and
 structure headers (1,344 bytes, all in BGNLIB and BGNSTR records).
-Its sign-off run and own checks were still running when this was written.
+Its ``signoff run`` with the release bars gave SIGNOFF PASS yasso_mrc: 30
+passed (not applicable: frozen, rebuilt, levels, faults), the record check
+included, in 15 minutes. Its own steps gave the same results as r16's:
+every one and its bad case passed except check-trunk (``clk_core_channel0``)
+and slew-report (104 pins), with the same clock figures. The whole ``make
+signoff`` took 2 hours 11 minutes (7,860 s), 1 hour 40 minutes of it in the
+flow.
 
 CI
 --

@@ -110,7 +110,9 @@ SIGNOFF_FLAGS=--release` in a clean clone of commit cc4ca92, with an empty
 `build/` and HOME, rebuilt the same layout from synthesis on in 1 hour 40
 minutes of flow: the netlist and DEF are equal, the GDS differs only in its
 header dates, and the final database in one byte, a dont_touch mark that
-r16's trim stage left with the scripts before a8f467f (run record r16).
+r16's trim stage left with the scripts before a8f467f. Its sign-off gave
+SIGNOFF PASS with the release bars, and its own checks the same results as
+r16's, in 2 hours 11 minutes in all (run record r16).
 
 Closed: the specification, interface and review table; the RTL; the
 testbench with its reference model; coverage and mutants, with every
