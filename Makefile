@@ -568,9 +568,10 @@ endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_view,$(mode),$(corner)))))
 
 # Timing models, one openroad session a corner with only its Liberty and
-# its SPEF read, constrained by its func SDC
-$(VIEWS)/yasso_mrc_%.lib: flow/views.tcl $(VIEWS)/yasso_mrc_func_%.sdc $(VIEW_ODB) $(VIEWS)/yasso_mrc_%.spef | $(SRAM_COPIES)
-	VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEWS)/yasso_mrc_$*.spef VIEW_SDC=$(VIEWS)/yasso_mrc_func_$*.sdc \
+# its SPEF read, constrained by its mbist SDC: mbist_en is free there, so the
+# model has its setup and hold arcs beside those of every functional path
+$(VIEWS)/yasso_mrc_%.lib: flow/views.tcl $(VIEWS)/yasso_mrc_mbist_%.sdc $(VIEW_ODB) $(VIEWS)/yasso_mrc_%.spef | $(SRAM_COPIES)
+	VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEWS)/yasso_mrc_$*.spef VIEW_SDC=$(VIEWS)/yasso_mrc_mbist_$*.sdc \
 		VIEW_CORNER=$* VIEW_LIBERTY="$(VIEW_LIBERTY_$*)" VIEW_LIB=$@.new \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl
 	test -s $@.new
@@ -590,10 +591,10 @@ $(VIEWS)/checks/gds.log: scripts/view_check_gds.py $(VIEWS)/yasso_mrc.gds $(VIEW
 $(VIEWS)/checks/lef.log: scripts/view_check_lef.tcl $(VIEWS)/yasso_mrc.lef $(VIEW_ODB)
 	$(call view_check,CHECK_ODB=$(VIEW_ODB) CHECK_LEF=$(VIEWS)/yasso_mrc.lef openroad -exit -no_init scripts/view_check_lef.tcl)
 
-$(VIEWS)/checks/lib_%.log: scripts/view_check_lib.tcl $(VIEWS)/yasso_mrc_%.lib $(VIEWS)/yasso_mrc.lef $(VIEWS)/yasso_mrc_func_%.sdc
+$(VIEWS)/checks/lib_%.log: scripts/view_check_lib.tcl $(VIEWS)/yasso_mrc_%.lib $(VIEWS)/yasso_mrc.lef $(VIEWS)/yasso_mrc_mbist_%.sdc
 	$(call view_check,CHECK_LIB=$(VIEWS)/yasso_mrc_$*.lib CHECK_CORNER=$* CHECK_LEF=$(VIEWS)/yasso_mrc.lef \
 		CHECK_TECH_LEF=$(VIEW_TECH_LEF) CHECK_CELL_LIB=$(firstword $(VIEW_LIBERTY_$*)) \
-		CHECK_SDC=$(VIEWS)/yasso_mrc_func_$*.sdc CHECK_WORK=$(VIEWS)/checks openroad -exit -no_init scripts/view_check_lib.tcl)
+		CHECK_SDC=$(VIEWS)/yasso_mrc_mbist_$*.sdc CHECK_WORK=$(VIEWS)/checks openroad -exit -no_init scripts/view_check_lib.tcl)
 
 VIEW_TIMING_CHECK = CHECK_LIBERTY="$(VIEW_LIBERTY_$(1))" CHECK_SPEF=$(VIEWS)/yasso_mrc_$(1).spef \
 	CHECK_SPEF_SCALE=$(VIEW_SPEF_SCALE_$(1)) CHECK_LEF=$(VIEWS)/yasso_mrc.lef sta -no_init -exit scripts/view_check_timing.tcl
@@ -632,7 +633,7 @@ views-bad: $(VIEW_FILES)
 	tests/cases/view_truncated.sh $(VIEWS)/yasso_mrc_fast.lib $(VIEW_BAD)/truncated_fast.lib
 	! CHECK_LIB=$(VIEW_BAD)/truncated_fast.lib CHECK_CORNER=fast CHECK_LEF=$(VIEWS)/yasso_mrc.lef \
 		CHECK_TECH_LEF=$(VIEW_TECH_LEF) CHECK_CELL_LIB=$(firstword $(VIEW_LIBERTY_fast)) \
-		CHECK_SDC=$(VIEWS)/yasso_mrc_func_fast.sdc CHECK_WORK=$(VIEW_BAD) \
+		CHECK_SDC=$(VIEWS)/yasso_mrc_mbist_fast.sdc CHECK_WORK=$(VIEW_BAD) \
 		openroad -exit -no_init scripts/view_check_lib.tcl > $(VIEW_BAD)/truncated_lib.log
 	grep '^FAIL' $(VIEW_BAD)/truncated_lib.log
 	grep -q '^FAIL lib_read:' $(VIEW_BAD)/truncated_lib.log
@@ -672,7 +673,7 @@ SIGNOFF_STEPS := gds signoff-run macro-hold power-groups power-groups-bad clock-
 	check-floorplan check-floorplan-bad check-clock check-clock-bad check-trunk check-trunk-bad \
 	check-untouched check-untouched-bad \
 	sim-scan sim-scan-bad sim-mbist sim-mbist-bad sim-four-state sim-four-state-bad \
-	check-current check-current-bad views views-bad
+	check-current check-current-bad views views-bad views-margins
 signoff: SHELL := /bin/bash
 signoff:
 	@summary=(); failed=0; \

@@ -20,9 +20,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# BIST holds mbist_en high, so the macros are timed through their BIST ports.
-# Scan stays off, with the reset synchronizers and clock gates as in function.
-set_case_analysis 1 [get_ports mbist_en]
+# mbist_en is free, so this mode times the pin at its half-period budget, in
+# setup and hold, into every flop that samples it, and the paths of both of
+# its states: the macros through their BIST ports and the functional paths
+# of func. Scan stays off, with the reset synchronizers and clock gates as in
+# function. test_mode and scan_en are static and untimed.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -55,7 +57,8 @@ set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_clock -max 9.0 $register_outputs
 set_output_delay {*}$reg_clock -min 0.0 $register_outputs
 
-# Test pins, half a period on clk_core (chains 0 to 6 and BIST)
+# Test pins, half a period on clk_core (chains 0 to 6 and BIST). test_mode and
+# scan_en have their budget here too, but case analysis holds them.
 set core_test_inputs [get_ports {test_mode scan_en mbist_en mbist_start scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_clock -max 4.0 $core_test_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_test_inputs

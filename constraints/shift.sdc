@@ -21,7 +21,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Shift holds test_mode and scan_en high, so every flop takes its scan input,
-# the clock gates are open and the reset synchronizers are bypassed.
+# the clock gates are open and the reset synchronizers are bypassed. Both are
+# static in every mode and untimed.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -34,7 +35,8 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set reg_clock [at_mean_arrival clk_reg]
 
-# Every port gets half its clock's period in shift
+# Every port gets half its clock's period in shift (test_mode and scan_en
+# too, though case analysis holds them)
 set core_inputs [get_ports {hdr_valid hdr_data[*] hdr_meta[*] test_mode scan_en mbist_en mbist_start scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_clock -max 20.0 $core_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_inputs

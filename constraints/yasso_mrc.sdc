@@ -59,17 +59,20 @@ set_output_delay {*}$reg_clock -max 9.0 $register_outputs
 set_output_delay {*}$reg_clock -min 0.0 $register_outputs
 
 # Scan controls
-# test_mode and scan_en change only in scan shift, and sign-off times them
-# there at half the 40 ns shift period, so -12 ns (8 - 20) gives them that
-# budget on the 8 ns core clock. At 4 ns repair would chase a functional
-# budget across their whole fan-out that no mode asks for. Hold keeps 0 ns,
-# as in shift. A multicycle path would lose to the crossing bounds below on
-# the clk_reg flops.
+# Sign-off holds test_mode and scan_en by case analysis in every mode (0 in
+# func and mbist, 1 in shift), so no sign-off mode times them: they are
+# static, and the integration notes have the tester change them only with a
+# full shift period before the next clock edge. The flow leaves them free so
+# that repair sees the shift paths, and gives them -12 ns (8 - 20), 20 ns on
+# the 8 ns core clock, so that repair does not chase a 4 ns functional budget
+# across their whole fan-out. Hold keeps 0 ns. A multicycle path would lose
+# to the crossing bounds below on the clk_reg flops.
 set shift_controls [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_clock -max -12.0 $shift_controls
 set_input_delay {*}$core_clock -min 0.0 $shift_controls
 
-# Test pins, half a period on clk_core (chains 0 to 6 and BIST)
+# Test pins, half a period on clk_core (chains 0 to 6 and BIST). Sign-off
+# times mbist_en at this budget in its mbist mode, where the pin is free.
 set core_test_inputs [get_ports {mbist_en mbist_start scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_clock -max 4.0 $core_test_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_test_inputs

@@ -18,7 +18,7 @@ foreach library $::env(VIEW_LIBERTY) {
 read_db $odb_file
 read_spef $spef_file
 
-# Constraints of the corner's func SDC without set_driving_cell
+# Constraints of the corner's mbist SDC (mbist_en free) without set_driving_cell
 # write_timing_model puts a port's driving cell into the model, so the clock
 # arcs would carry a buffer that the chip's own tree replaces (56 ps at slow).
 set input [open $sdc_file]

@@ -100,7 +100,7 @@ foreach mterm [$master getMTerms] {
 judge model_pins [expr {![llength $wrong]}] \
   "[llength [$master getMTerms]] pins of the abstract, [llength $wrong] missing or turned ([lrange $wrong 0 2])"
 
-# The corner's func SDC on the model, where a name that matches nothing
+# The corner's SDC on the model, where a name that matches nothing
 # stops the read
 source [file join [file dirname [info script]] view_strict_names.tcl]
 if {[catch {read_sdc $sdc_file} message]} {

@@ -16,7 +16,8 @@ set groups {
   register_in  {from {reg_req reg_write reg_addr[*] reg_wdata[*]}}
   register_out {to {reg_ack reg_rdata[*]}}
   resets       {from {rst_core_n rst_reg_n}}
-  test_in      {from {test_mode scan_en mbist_en mbist_start scan_in[*]}}
+  mbist_en     {from {mbist_en}}
+  test_in      {from {test_mode scan_en mbist_start scan_in[*]}}
   test_out     {to {mbist_done mbist_fail scan_out[*]}}
 }
 
