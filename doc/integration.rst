@@ -120,7 +120,8 @@ each corner is given in Yasso-MRC power grid and clock trunks.
 
 Each reset is asserted asynchronously and released through its own
 synchronizer, two edges of its clock after the pin rises. Both clocks must
-run during a reset.
+run during a reset. Outside a reset either clock may stop, and the block
+continues where it stopped.
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +320,9 @@ Memory BIST runs March C- on all sixteen SRAMs at the functional clock:
 1. Raise ``mbist_en`` and hold it for at least 16 ``clk_core`` edges.
    ``hdr_ready`` falls at the first edge that sees it high, and a rule
    write in progress is abandoned.
-2. Raise ``mbist_start``. The block is ready 12 edges after ``mbist_en`` was
-   seen, and an earlier rising edge is held until then.
+2. Raise ``mbist_start``. The block is ready 12 edges after ``T``, the first
+   edge that sees ``mbist_en`` high. A rising edge seen at ``T`` or later is
+   held until then. One seen before ``T`` is ignored.
 3. ``mbist_done`` rises 11,268 edges after the start edge, and ``mbist_fail``
    shows whether any macro failed. ``BIST_STATUS`` has a fail bit per macro.
 4. Lower ``mbist_en``. Within 12 edges ``RULE_ENABLE`` is cleared and

@@ -81,10 +81,12 @@ Key stream
 ----------
 
 A key is accepted at an edge where ``hdr_valid`` and ``hdr_ready`` are both
-high. ``hdr_ready`` is low in the cycle after an acceptance, so at most one key
-is taken every two cycles (62.5 Mkeys/s). ``hdr_ready`` is also low during the
-core reset, and from the edge that samples ``mbist_en`` high until BIST exit
-has completed (see Memory BIST). It never depends on ``hdr_valid`` in the same
+high. ``hdr_valid`` may fall before its header is accepted. Only an accepted
+header is a key. ``hdr_ready`` is low in the cycle after an acceptance, so at
+most one key is taken every two cycles (62.5 Mkeys/s). ``hdr_ready`` is also
+low during the core reset, and from the edge that samples ``mbist_en`` high
+until BIST exit has completed (see Memory BIST), and high in every other
+cycle. It never depends on ``hdr_valid`` in the same
 cycle, and the register-port reset never affects it.
 
 The key has sixteen byte chunks. Chunk ``i`` is header byte ``SELECT[i]`` of
@@ -123,12 +125,13 @@ Protocol
 ~~~~~~~~
 
 The register port is a four-phase handshake on ``clk_reg``. The host raises
-``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds
-them until it sees ``reg_ack``. The block raises ``reg_ack`` when the access
-has been done in the core; for a read ``reg_rdata`` is valid while ``reg_ack``
-is high. The host then drops ``reg_req`` and the block drops ``reg_ack``. The
-host may raise the next request once ``reg_ack`` is low. ``reg_rdata`` is 0
-after the register-port reset and holds the last read data otherwise.
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and
+holds them until it sees ``reg_ack``. The block raises ``reg_ack`` when the
+access has been done in the core; for a read ``reg_rdata`` is valid while
+``reg_ack`` is high. The host then drops ``reg_req``, and the block drops
+``reg_ack`` at the first ``clk_reg`` edge that sees ``reg_req`` low. The host
+may raise the next request once ``reg_ack`` is low. ``reg_rdata`` is 0 after
+the register-port reset and holds the last read data otherwise.
 
 Each transfer is carried out in the core at one ``clk_core`` edge, called the
 access edge ``A`` below. A write changes its register at ``A``; a read returns
@@ -137,8 +140,8 @@ the value the register held just before ``A``. ``A`` lies between the host's
 launches a transfer at the first ``clk_reg`` edge that sees ``reg_req`` high
 and the crossing idle, ``A`` is the fifth ``clk_core`` edge after the launch,
 and ``reg_ack`` rises at the third ``clk_reg`` edge after ``A``. The crossing
-returns to idle without waiting for the host: the next launch is possible
-about three ``clk_core`` edges and three ``clk_reg`` edges after ``reg_ack``
+returns to idle without waiting for the host: the next launch is possible at
+the third ``clk_reg`` edge after the third ``clk_core`` edge after ``reg_ack``
 rises, or as soon as the host has dropped and raised ``reg_req`` again,
 whichever is later.
 
@@ -245,11 +248,14 @@ writes do not affect the write in progress.
 
 The engine then writes the rule's bit into all 512 rows of the eight banks of
 its half, one row per cycle. It uses an edge for a row only when no key reads
-a bank there, that is when neither of the two edges before it accepted a key,
-and the block is not in BIST. Keys never wait for the engine. With no key
-traffic, the last row is written within 520 ``clk_core`` cycles of ``A``, and
-``UPDATE_BUSY`` falls within 530 cycles of ``A``. Under the peak workload no
-edge is free and the write waits for gaps.
+a bank there: an edge ``e`` is free when neither ``e - 2`` nor ``e - 3``
+accepted a key and ``e - 2`` comes before ``T``, the first edge that samples
+``mbist_en`` high (see Memory BIST). A write whose last row is written at
+``T + 1`` completes and is not abandoned. It writes a row at every free edge
+from ``A + 2`` on, and releases the mask at the third edge after the last row
+is written. Keys never wait for the engine. With no key traffic, the last row
+is written at ``A + 513`` and the release comes at ``A + 516``. Under the
+peak workload no edge is free and the write waits for gaps.
 
 From ``A`` until the release, the rule under write is masked in every result:
 its ``res_match`` bit is 0 and it adds nothing to ``res_hit``, ``res_first``,
@@ -276,7 +282,8 @@ under write at any time; the value at a key's edge 5 after the release decides
 that key's match.
 
 Table contents are undefined after power-up, after a core reset and after
-BIST. The host must rewrite every rule before it enables it. A key matched
+BIST, except as Memory BIST, Run states for a completed run. The host must
+rewrite every rule before it enables it. A key matched
 against an enabled rule that has not been written since the last core reset
 or BIST gives an undefined result for that rule.
 
@@ -315,9 +322,10 @@ BIST against keys and rule writes
 Resets
 ------
 
-Each reset is asserted asynchronously and released through its own
-synchronizer on its own clock, two edges after the pin rises. Both clocks run
-during either reset. With ``test_mode`` high both synchronizers are bypassed.
+Each reset is asserted asynchronously and released through its own synchronizer
+on its own clock, two edges after the pin rises. Both clocks run during either
+reset. Outside a reset either clock may stop, and the block continues where it
+stopped. With ``test_mode`` high both synchronizers are bypassed.
 
 Core reset (``rst_core_n``)
   Clears the key pipeline (no result leaves for a key accepted before the
@@ -325,14 +333,17 @@ Core reset (``rst_core_n``)
   the update engine and its mask, ``STATUS`` (except the drop flag set on
   release, below), ``BIST_STATUS`` and the BIST controller. ``hdr_ready`` is
   low during the reset and is high again from the fourth ``clk_core`` edge
-  after ``rst_core_n`` rises at the latest. A key offered from the release on
-  is accepted at the first edge that sees ``hdr_ready`` high. The rule tables become undefined.
-  ``res_valid`` is low during the reset and until the first result, and the
-  other ``res_*`` outputs are 0.
+  after ``rst_core_n`` rises at the latest, unless ``mbist_en`` is high, when
+  it stays low until that entry's exit has completed. A key offered from the
+  release on is accepted at the first edge that sees ``hdr_ready`` high. The
+  rule tables become undefined. ``res_valid`` is low during the reset and until
+  the first result, and the other ``res_*`` outputs are 0.
 
   A register transfer that was launched into the core before the reset and is
   still pending at its release is acknowledged after the release without
-  taking effect. A read returns 0, and ``STATUS.TRANSFER_DROPPED`` is set. It
+  taking effect: the core answers it at the fourth ``clk_core`` edge after
+  ``rst_core_n`` rises, and ``reg_ack`` rises at the third ``clk_reg`` edge
+  after that. A read returns 0, and ``STATUS.TRANSFER_DROPPED`` is set. It
   is never carried out on the freshly reset state. The register side learns of
   the core reset through a synchronizer and launches no new transfer while the
   core is in reset. After ``rst_core_n`` rises, the core shows itself out of
@@ -380,11 +391,13 @@ Entry
   Let ``T`` be the first edge that samples ``mbist_en`` high. A key accepted
   at ``T`` is processed normally and gives its result. ``hdr_ready`` is low
   from ``T``. A rule write in progress is abandoned at ``T`` with
-  ``STATUS.WRITE_ABANDONED`` set, and its rule stays masked until BIST exit
+  ``STATUS.WRITE_ABANDONED`` set (unless its last row is written at ``T + 1``,
+  see Rule writes), and its rule stays masked until BIST exit
   clears ``RULE_ENABLE``. ``STATUS.BIST_MODE`` is set from ``T``. Both macro
   ports stay idle while the pipeline drains and for a cycle before and after
   the macros' BIST enable changes. The block is ready for a run 12 edges after
-  ``T``; a ``mbist_start`` rising edge seen earlier is held until then. A
+  ``T``. A ``mbist_start`` rising edge seen at ``T`` or later is held until
+  then. One seen before ``T`` is ignored. A
   core reset during BIST leaves the tables undefined, as any core reset does,
   and the controller then starts a new entry if ``mbist_en`` is still high.
 
@@ -400,16 +413,25 @@ Run
   operations and ``mbist_done`` rises 11,268 edges after the start edge.
   ``BIST_STATUS`` changes one edge after the start edge (``RUNNING`` set,
   ``DONE``, ``FAIL`` and ``MACRO_FAIL`` cleared). During a run ``mbist_fail``
-  and ``MACRO_FAIL`` show the faults found so far. ``mbist_start`` during a run is ignored.
+  and ``MACRO_FAIL`` show the faults found so far. ``mbist_start`` during a
+  run is ignored. A ``mbist_start`` already high when a core reset ends is not
+  a rising edge. A run that completes leaves every bit of word ``a`` at the
+  inverse of ``a[0]``. Otherwise BIST leaves the tables undefined.
 
 Exit
   When ``mbist_en`` is sampled low, a run in progress is stopped (``DONE``
   stays 0), both macro ports idle around the BIST enable change,
   ``RULE_ENABLE`` is cleared, the mask of an abandoned rule write is released,
-  ``STATUS.BIST_MODE`` falls and ``hdr_ready`` rises, all within 12 edges.
+  ``STATUS.BIST_MODE`` falls and ``hdr_ready`` rises, all within 12 edges. This
+  holds too when ``mbist_en`` is sampled low at the edge at which
+  ``mbist_done`` would rise: the run is stopped there, ``mbist_done`` stays low
+  and ``DONE`` stays 0. ``RULE_ENABLE`` is cleared and the mask released no
+  later than the edge at which ``BIST_MODE`` falls, and ``hdr_ready`` rises
+  after it. A ``RULE_ENABLE`` write at or before that edge may be lost.
   ``mbist_done``, ``mbist_fail`` and ``BIST_STATUS`` keep the last run's
   result. A compare still in flight when a run is stopped may set a
-  ``MACRO_FAIL`` bit up to two edges after ``mbist_en`` is sampled low. Every rule must be rewritten before it is enabled again.
+  ``MACRO_FAIL`` bit up to two edges after ``mbist_en`` is sampled low. Every
+  rule must be rewritten before it is enabled again.
 
 ``mbist_en`` must stay at each level for at least 16 edges. Exit cannot be
 interrupted, so a new rise within that time would only start its entry after

@@ -241,7 +241,9 @@ bit from the private copy, the bit equation above for that bank's chunk, and
 the macro writes only bit ``r % 64`` through ``A_BM``.
 
 An edge ``e`` is free when neither ``e - 2`` nor ``e - 3`` accepted a key and
-the block is not in BIST. A key accepted at ``e - 2`` loads ``addr_q`` with its
+``e - 2`` comes before ``T``, the first edge that samples ``mbist_en`` high. A
+write whose last row is written at ``T + 1`` completes and is not abandoned.
+A key accepted at ``e - 2`` loads ``addr_q`` with its
 even chunk at ``e - 1`` and reads at ``e``, and one accepted at ``e - 3`` loads
 its odd chunk at ``e - 1``, which is when the engine would load the
 row. The engine knows both after edge ``e - 2``, loads ``addr_q`` and its
@@ -318,11 +320,11 @@ on ``clk_core``, so each transfer passes two four-phase handshakes in series:
 2. ``u_reg_core`` sees the request through ``mrc_sync``. On the rising edge of
    the synchronized request it carries out the access at edge ``A``, loads the
    read data and raises its acknowledge.
-3. ``u_reg_port`` sees the acknowledge through ``mrc_sync``, loads
-   ``reg_rdata`` and raises ``reg_ack``.
-4. The host drops ``reg_req``. ``u_reg_port`` drops its request and
-   ``reg_ack``, the core drops its acknowledge, and ``u_reg_port`` takes no
-   new request until it has seen that acknowledge low.
+3. ``u_reg_port`` sees the acknowledge through ``mrc_sync``, drops its
+   request, loads ``reg_rdata`` and raises ``reg_ack``.
+4. The core drops its acknowledge when it sees the request low, and
+   ``u_reg_port`` drops ``reg_ack`` when the host drops ``reg_req``. It takes
+   no new request until it has seen the core's acknowledge low.
 
 The hold flops load only at launch and stay still while a request is up, so the
 core samples them without synchronizers, under a ``set_max_delay`` of one core
