@@ -617,8 +617,9 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_
 
 # The same checks on bad copies of the views, each of which must fail on
 # its item: a GDS whose top cell is another, a LEF with one pin moved, a
-# Liberty cut in half, a netlist cut in half, a slow SPEF with the typical
-# unit, and an SDC that names a port the block does not have
+# Liberty cut in half, a model written from the func SDC (no mbist_en arcs),
+# a netlist cut in half, a slow SPEF with the typical unit, and an SDC that
+# names a port the block does not have
 VIEW_BAD := $(VIEWS)/bad
 views-bad: $(VIEW_FILES)
 	mkdir -p $(VIEW_BAD)
@@ -637,6 +638,15 @@ views-bad: $(VIEW_FILES)
 		openroad -exit -no_init scripts/view_check_lib.tcl > $(VIEW_BAD)/truncated_lib.log
 	grep '^FAIL' $(VIEW_BAD)/truncated_lib.log
 	grep -q '^FAIL lib_read:' $(VIEW_BAD)/truncated_lib.log
+	VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEWS)/yasso_mrc_fast.spef VIEW_SDC=$(VIEWS)/yasso_mrc_func_fast.sdc \
+		VIEW_CORNER=fast VIEW_LIBERTY="$(VIEW_LIBERTY_fast)" VIEW_LIB=$(VIEW_BAD)/func_sdc_fast.lib \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(VIEW_BAD)/func_sdc_model.log
+	! CHECK_LIB=$(VIEW_BAD)/func_sdc_fast.lib CHECK_CORNER=fast CHECK_LEF=$(VIEWS)/yasso_mrc.lef \
+		CHECK_TECH_LEF=$(VIEW_TECH_LEF) CHECK_CELL_LIB=$(firstword $(VIEW_LIBERTY_fast)) \
+		CHECK_SDC=$(VIEWS)/yasso_mrc_mbist_fast.sdc CHECK_WORK=$(VIEW_BAD) \
+		openroad -exit -no_init scripts/view_check_lib.tcl > $(VIEW_BAD)/func_sdc_lib.log
+	grep '^FAIL' $(VIEW_BAD)/func_sdc_lib.log
+	grep -q '^FAIL model_arcs: .*mbist_en' $(VIEW_BAD)/func_sdc_lib.log
 	tests/cases/view_truncated.sh $(VIEWS)/yasso_mrc_timing.v $(VIEW_BAD)/truncated_timing.v
 	! CHECK_KIND=timing CHECK_NETLIST=$(VIEW_BAD)/truncated_timing.v $(call VIEW_TIMING_CHECK,slow) > $(VIEW_BAD)/truncated_netlist.log
 	grep '^FAIL' $(VIEW_BAD)/truncated_netlist.log

@@ -813,3 +813,55 @@ F23 to F31.
        of the trunk stage.
      - ``make check-trunk`` on r16 and ``signoff/pending``
      - open
+
+
+Test pins in sign-off, release 1.5
+----------------------------------
+
+Release 1.4's sign-off modes held every test control by case analysis, so
+two ports that the interface makes synchronous were budgeted in the
+integration notes but timed in no mode. Release 1.5 times ``mbist_en`` and
+states the other two as static. The figures are run r17's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F32
+     - ``func`` held ``mbist_en`` at 0 and ``mbist`` at 1, so no mode timed
+       the pin at its 4.0 ns budget (``shift`` leaves it free, and timed it
+       only at the 20 ns shift budget) into the flops that decide entry at
+       ``T``: the
+       ``hdr_ready`` flop, the commit refuse decode, the abandon and the
+       private copy's clock gate in the update engine, the sticky bits and
+       the BIST sequencer with its channel copies. Flops that disagree on
+       ``T`` could take a key at ``T + 1`` with ``BIST_MODE`` set, or write
+       a refused rule, and the timing models had no arc for the pin.
+     - high
+     - ``mbist`` leaves ``mbist_en`` free at its 4.0 ns budget, so it times
+       the pin in setup and hold at every corner beside both of its
+       states' paths, and the timing models are written from that mode's
+       SDC. The layout was already repaired against the same budget in the
+       flow's SDC, and r17 (the same layout as r16) meets it: +0.288 ns of
+       setup at slow, +0.241 ns of hold at fast.
+     - sign-off ``slack`` in ``mbist`` and ``make views-margins`` on r17;
+       the model check's arc item on ``mbist_en``
+     - closed
+   * - F33
+     - The flow SDC's comment said that sign-off times ``test_mode`` and
+       ``scan_en`` in shift at half the shift period, and the integration
+       notes gave them 4.0 ns and 20 ns, but every mode holds both by case
+       analysis.
+     - low
+     - Both are stated static and untimed in every mode, in the SDCs, the
+       port table and the test section, which asks the tester to change
+       them a full shift period before the next clock edge. The flow still
+       leaves them free, so that repair sees the shift paths.
+     - the integration notes' port table
+     - closed
