@@ -179,7 +179,7 @@ logic cells without buffers, against a ceiling of 48,000). Tests are runs of the
 Closure review of the first full pass
 -------------------------------------
 
-Run r07 (the timing ECO on r05, fully signed off) left setup, macro-pin slew
+Run r07 (the timing ECO on r05, with a full sign-off run) left setup, macro-pin slew
 and the trunk width open. Its records, scripts and reports were then read
 for causes, which gave F1 to F9. The register-read change of F2 was also
 reviewed against the specification alone before it was built, by working

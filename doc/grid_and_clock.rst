@@ -6,8 +6,10 @@ the die edge. Sixteen SRAM strips stand in two rows, with a 325 um spine
 between them, four channels and a 60 um middle gap. The grid and the clock
 trunk are both built around that floorplan. This note gives what a chip
 integrator needs from them. Every figure names the run that measured it.
-Run r16 is the signed-off layout of release 1.4 that the hand-off views are
-built from. The grid has not changed since r05 apart from the ring
+Run r16 is the layout of release 1.4. Run r17, from which release 1.5's
+hand-off views are built, rebuilt that layout from synthesis with the same
+netlist, DEF and router database (run record r17), so r16's figures below
+hold for it. The grid has not changed since r05 apart from the ring
 openings and supply pins of r13, so its other shapes are the same in every
 run named here.
 

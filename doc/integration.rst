@@ -7,8 +7,10 @@ edge, the replicator on the east edge, the register port, clocks and resets
 on the north edge and the test pins on the south edge. The supply enters at
 ten TopMetal2 pins per rail along the north and south edges. This note
 gives what a chip team needs to place, connect, time and test the block.
-The views of release 1.4 are built from run r16, and the port budgets, port
-hold margins and scan chain lengths below are r16's. The grid and the clock tree are
+The views of release 1.5 are built from run r17, which rebuilt release
+1.4's layout (run r16) from synthesis with the same recorded figures. The
+port budgets and port hold margins below are r17's, and the scan chain
+lengths r16's, which r17's scan simulation repeats. The grid and the clock tree are
 described in Yasso-MRC power grid and clock trunks, and the behaviour at
 the ports in Yasso-MRC interface.
 
@@ -173,11 +175,14 @@ and outputs see 20 fF in every mode. Minimum delays are 0 ns.
      - ``clk_reg``
      - 9.0 ns
      - 20 ns
-   * - ``test_mode``, ``scan_en``, ``mbist_en``, ``mbist_start``,
-       ``scan_in[6:0]`` (in)
+   * - ``mbist_en``, ``mbist_start``, ``scan_in[6:0]`` (in)
      - ``clk_core``
      - 4.0 ns
      - 20 ns
+   * - ``test_mode``, ``scan_en`` (in)
+     - none
+     - static, untimed
+     - static, untimed
    * - ``mbist_done``, ``mbist_fail``, ``scan_out[6:0]`` (out)
      - ``clk_core``
      - 4.0 ns
@@ -191,49 +196,49 @@ and outputs see 20 fF in every mode. Minimum delays are 0 ns.
      - ``set_max_delay`` 8 ns
      - ``set_max_delay`` 8 ns
 
-The modes set ``test_mode``, ``scan_en`` and ``mbist_en`` by case analysis:
-all three at 0 in ``func``, ``mbist_en`` at 1 in ``mbist``, and
-``test_mode`` and ``scan_en`` at 1 in ``shift``.
+Every mode holds ``test_mode`` and ``scan_en`` by case analysis, at 0 in
+``func`` and ``mbist`` and at 1 in ``shift``, so no mode times them (see
+Test). ``func`` holds ``mbist_en`` at 0. ``mbist`` leaves it free and times
+it at its 4.0 ns budget, in setup and hold, into every flop that samples
+it, beside the paths of both its states. On r17 its worst setup slack is
++0.288 ns at slow (``u_bist/bist_addr[4]``) and its worst hold slack
++0.241 ns at fast (``u_bist/bist_running``), from sign-off's timing and
+``make views-margins``. ``shift`` leaves it free at the shift budget.
 
 The source constraints find the mean arrival on the layout at run time
 with a helper of the sign-off command, which a chip team does not have. The
 SDC views have it resolved to numbers, one file per mode and corner. Each
 budget counts from one reference register whose arrival is nearest the
 mean, at its late arrival for a maximum delay and its early arrival for a
-minimum delay. For r16 these are:
+minimum delay. For r17 these are the same in every mode:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk_core``, late / early (func)
-     - ``clk_core``, late / early (mbist)
+     - ``clk_core``, late / early
      - ``clk_reg``, late / early
    * - slow
      - 1.7683 / 1.5999 ns
-     - 1.7639 / 1.5959 ns
      - 0.4366 / 0.3950 ns
    * - typ
      - 1.1493 / 1.0398 ns
-     - 1.1468 / 1.0376 ns
      - 0.2691 / 0.2435 ns
    * - fast
      - 0.7896 / 0.7144 ns
-     - 0.7885 / 0.7134 ns
      - 0.1752 / 0.1585 ns
 
 For example, the parser's 3.6 ns becomes ``set_input_delay -max 5.3683``
 on ``clk_core`` in ``yasso_mrc_func_slow.sdc``, and the replicator's 4.0 ns
-becomes ``set_output_delay -max 2.2317``. The shift mode uses the func
-figures. Read on the timing netlist with the same corner's SPEF, every one
+becomes ``set_output_delay -max 2.2317``. Read on the timing netlist with the same corner's SPEF, every one
 of the nine SDC views gives the source constraints' worst setup and hold
-slack within 0.1 ps (``make views`` on r16).
+slack within 0.1 ps (``make views`` on r17).
 
 Hold margin at the ports
 ------------------------
 
 The table gives the worst hold slack of each port group at the fast corner
-on r16, with sign-off's parasitics and the SDC views, so with the 0 ns
+on r17, with sign-off's parasitics and the SDC views, so with the 0 ns
 minimum delays and the 0.05 ns hold uncertainty already counted. An input
 group with slack ``s`` still holds if its data changes up to ``s`` before
 the mean clock arrival. An output group with slack ``s`` meets a receiver
@@ -250,17 +255,17 @@ that asks up to ``s`` of hold beyond the 0.05 ns.
    * - parser inputs
      - 0.257 ns
      - 0.257 ns
-     - 0.261 ns
+     - 0.257 ns
      - ``hdr_valid``
    * - ``hdr_ready``
      - 0.305 ns
      - 0.305 ns
-     - 0.306 ns
+     - 0.305 ns
      -
    * - replicator outputs
      - 0.154 ns
      - 0.154 ns
-     - 0.155 ns
+     - 0.154 ns
      - ``res_count[3]``
    * - register inputs
      - 0.129 ns
@@ -272,19 +277,25 @@ that asks up to ``s`` of hold beyond the 0.05 ns.
      - 0.213 ns
      - 0.213 ns
      - ``reg_ack``
-   * - test inputs
+   * - ``mbist_en``
+     - held at 0
+     - 0.241 ns
+     - 0.241 ns
+     - ``mbist_en``
+   * - other test inputs
      - 0.107 ns
      - 0.107 ns
-     - 0.106 ns
+     - 0.107 ns
      - ``scan_in[6]``
    * - test outputs
      - 0.259 ns
      - 0.259 ns
-     - 0.260 ns
+     - 0.259 ns
      - ``scan_out[5]``
 
-The resets have no hold check. ``make views-margins`` writes this table at
-the slow and fast corners, with setup too.
+The resets, ``test_mode`` and ``scan_en`` have no hold check. ``make
+views-margins`` writes this table at the slow and fast corners, with setup
+too.
 
 Test
 ----
@@ -313,7 +324,9 @@ writes an SRAM. There are eight chains from ``scan_in[k]`` to
 
 One load therefore takes 732 shifts, 29.3 us at 40 ns. Only the shift is a
 timed mode. A capture cycle (``scan_en`` low) has no constraints of its own
-and should run at the shift rate.
+and should run at the shift rate. ``test_mode`` and ``scan_en`` are static
+in every mode and untimed: change them at least one shift period (40 ns)
+before the next edge of either clock.
 
 Memory BIST runs March C- on all sixteen SRAMs at the functional clock:
 
@@ -365,7 +378,8 @@ target, and the check logs stay in ``build/views/checks``.
      - all
    * - ``yasso_mrc_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing models of the block, each written with its corner's cells,
-       SRAM view and SPEF alone, from the func SDC without its driving cell
+       SRAM view and SPEF alone, from the mbist SDC without its driving
+       cell
      - 1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C
    * - ``yasso_mrc_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - Sign-off's extraction, capacitance scaled by 1.12, 1 and 0.88
@@ -385,8 +399,10 @@ Timing models
 -------------
 
 Each timing model is written by ``flow/views.tcl`` in an OpenROAD session
-of its own, from its corner's func SDC with the ``set_driving_cell`` line
-taken out. OpenROAD's ``write_timing_model`` puts a port's driving cell
+of its own, from its corner's mbist SDC with the ``set_driving_cell`` line
+taken out. ``mbist_en`` is free in that SDC, so the models carry its setup
+and hold arcs, and every other arc is the worse of the paths with
+``mbist_en`` low and high. OpenROAD's ``write_timing_model`` puts a port's driving cell
 into every arc of the model, and the chip's tree drives our clock pins, so
 a buffer of ours must not sit in the clock arcs. The clock pins are an
 ideal edge in every model. The SDC's OCV derates do not enter the models.
@@ -482,13 +498,33 @@ at 23.4 fF, and each figure is the larger of rise and fall.
 
 With the driving cell every output would read 56 ps late at slow, which a
 chip would take as hold margin that is not there, and the setup arcs would
-be up to 60 ps too small. ``test_mode``, ``scan_en`` and ``mbist_en`` have
-no arcs, because the func SDC holds them by case analysis.
+be up to 60 ps too small. ``test_mode`` and ``scan_en`` have no arcs,
+because every mode holds them by case analysis. ``mbist_en`` has these arcs
+on r17, rise / fall, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc (r17)
+     - slow
+     - typ
+     - fast
+   * - ``mbist_en`` setup
+     - 1.513 / 1.516
+     - 0.853 / 0.838
+     - 0.487 / 0.468
+   * - ``mbist_en`` hold
+     - 0.621 / 0.679
+     - 0.449 / 0.474
+     - 0.340 / 0.359
+
+``make views-bad`` writes a model from the func SDC and shows the model
+check failing on it for want of these arcs.
 
 What is estimated or open
 -------------------------
 
-These items come from run r16.
+These items come from run r16, and r17 repeats them.
 
 * The clock skew at slow is 0.454 ns over every sink, the macro pins
   included. The macro pins lead the registers' mean by 0.239 to 0.282 ns

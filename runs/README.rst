@@ -40,6 +40,11 @@ The repository holds no tags.
      - r16
      - SIGNOFF PASS with the release bars
      - same layout: ``6_final.v`` and DEF equal, ``6_final.odb`` one byte apart; SIGNOFF PASS (run record r16)
+   * - 1.5
+     - 8481784
+     - r17
+     - SIGNOFF PASS with the release bars; not signed off, as ``make check-trunk`` fails on one net
+     - r17 was itself built in a clean clone from synthesis: the same layout as r16 (run record r17)
 
 Run table
 ---------
@@ -215,6 +220,16 @@ the run did not reach that stage. Each run has a record beside this file.
      - 0ac22dc / a8f467f
      - GDS, full sign-off with the release bars: SIGNOFF PASS
      - +0.314 sign-off (func, slow)
+     - 0
+     - +0.081 sign-off (fast)
+     - 0
+     - 0 (kit deck)
+     - 713,097
+     - 37,676 without fill (sign-off count)
+   * - r17 release 1.5, ``mbist_en`` timed in ``mbist``, models from the ``mbist`` SDC
+     - 0ac22dc / a8f467f, constraints 916813c
+     - GDS, full sign-off with the release bars: SIGNOFF PASS
+     - +0.288 sign-off (mbist, slow, from ``mbist_en``)
      - 0
      - +0.081 sign-off (fast)
      - 0
