@@ -592,9 +592,13 @@ $(VIEWS)/checks/lef.log: scripts/view_check_lef.tcl $(VIEWS)/yasso_mrc.lef $(VIE
 	$(call view_check,CHECK_ODB=$(VIEW_ODB) CHECK_LEF=$(VIEWS)/yasso_mrc.lef openroad -exit -no_init scripts/view_check_lef.tcl)
 
 $(VIEWS)/checks/lib_%.log: scripts/view_check_lib.tcl $(VIEWS)/yasso_mrc_%.lib $(VIEWS)/yasso_mrc.lef $(VIEWS)/yasso_mrc_mbist_%.sdc
-	$(call view_check,CHECK_LIB=$(VIEWS)/yasso_mrc_$*.lib CHECK_CORNER=$* CHECK_LEF=$(VIEWS)/yasso_mrc.lef \
-		CHECK_TECH_LEF=$(VIEW_TECH_LEF) CHECK_CELL_LIB=$(firstword $(VIEW_LIBERTY_$*)) \
-		CHECK_SDC=$(VIEWS)/yasso_mrc_mbist_$*.sdc CHECK_WORK=$(VIEWS)/checks openroad -exit -no_init scripts/view_check_lib.tcl)
+	$(call view_check,$(call VIEW_LIB_CHECK,$(VIEWS)/yasso_mrc_$*.lib,$*,$(VIEWS)/checks))
+
+# A timing model (1) of corner (2) against that corner's mbist SDC view,
+# with its work files in (3)
+VIEW_LIB_CHECK = CHECK_LIB=$(1) CHECK_CORNER=$(2) CHECK_LEF=$(VIEWS)/yasso_mrc.lef \
+	CHECK_TECH_LEF=$(VIEW_TECH_LEF) CHECK_CELL_LIB=$(firstword $(VIEW_LIBERTY_$(2))) \
+	CHECK_SDC=$(VIEWS)/yasso_mrc_mbist_$(2).sdc CHECK_WORK=$(3) openroad -exit -no_init scripts/view_check_lib.tcl
 
 VIEW_TIMING_CHECK = CHECK_LIBERTY="$(VIEW_LIBERTY_$(1))" CHECK_SPEF=$(VIEWS)/yasso_mrc_$(1).spef \
 	CHECK_SPEF_SCALE=$(VIEW_SPEF_SCALE_$(1)) CHECK_LEF=$(VIEWS)/yasso_mrc.lef sta -no_init -exit scripts/view_check_timing.tcl
@@ -632,19 +636,13 @@ views-bad: $(VIEW_FILES)
 	grep '^FAIL' $(VIEW_BAD)/moved_pin.log
 	grep -q '^FAIL pins: .*hdr_data\[0\]' $(VIEW_BAD)/moved_pin.log
 	tests/cases/view_truncated.sh $(VIEWS)/yasso_mrc_fast.lib $(VIEW_BAD)/truncated_fast.lib
-	! CHECK_LIB=$(VIEW_BAD)/truncated_fast.lib CHECK_CORNER=fast CHECK_LEF=$(VIEWS)/yasso_mrc.lef \
-		CHECK_TECH_LEF=$(VIEW_TECH_LEF) CHECK_CELL_LIB=$(firstword $(VIEW_LIBERTY_fast)) \
-		CHECK_SDC=$(VIEWS)/yasso_mrc_mbist_fast.sdc CHECK_WORK=$(VIEW_BAD) \
-		openroad -exit -no_init scripts/view_check_lib.tcl > $(VIEW_BAD)/truncated_lib.log
+	! $(call VIEW_LIB_CHECK,$(VIEW_BAD)/truncated_fast.lib,fast,$(VIEW_BAD)) > $(VIEW_BAD)/truncated_lib.log
 	grep '^FAIL' $(VIEW_BAD)/truncated_lib.log
 	grep -q '^FAIL lib_read:' $(VIEW_BAD)/truncated_lib.log
 	VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEWS)/yasso_mrc_fast.spef VIEW_SDC=$(VIEWS)/yasso_mrc_func_fast.sdc \
 		VIEW_CORNER=fast VIEW_LIBERTY="$(VIEW_LIBERTY_fast)" VIEW_LIB=$(VIEW_BAD)/func_sdc_fast.lib \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(VIEW_BAD)/func_sdc_model.log
-	! CHECK_LIB=$(VIEW_BAD)/func_sdc_fast.lib CHECK_CORNER=fast CHECK_LEF=$(VIEWS)/yasso_mrc.lef \
-		CHECK_TECH_LEF=$(VIEW_TECH_LEF) CHECK_CELL_LIB=$(firstword $(VIEW_LIBERTY_fast)) \
-		CHECK_SDC=$(VIEWS)/yasso_mrc_mbist_fast.sdc CHECK_WORK=$(VIEW_BAD) \
-		openroad -exit -no_init scripts/view_check_lib.tcl > $(VIEW_BAD)/func_sdc_lib.log
+	! $(call VIEW_LIB_CHECK,$(VIEW_BAD)/func_sdc_fast.lib,fast,$(VIEW_BAD)) > $(VIEW_BAD)/func_sdc_lib.log
 	grep '^FAIL' $(VIEW_BAD)/func_sdc_lib.log
 	grep -q '^FAIL model_arcs: .*mbist_en' $(VIEW_BAD)/func_sdc_lib.log
 	tests/cases/view_truncated.sh $(VIEWS)/yasso_mrc_timing.v $(VIEW_BAD)/truncated_timing.v
