@@ -123,13 +123,17 @@ exceptions (26 to 25, the case analysis that ``mbist`` no longer sets) is
 r16's: power 174.786 mW, standard-cell area 713,097 um2, wire length
 4,635,980 um, hold +0.081 ns.
 
-The project's own steps of the first ``make signoff`` gave r16's results:
+The project's own steps of both ``make signoff`` runs gave r16's results
+(the second's took 30 minutes after sign-off):
 ``make macro-hold`` (worst ``A_MEN`` +0.081 ns at fast), ``make
 check-clock`` (skew 0.454 / 0.291 / 0.185 ns, insertion 1.856 / 1.197 /
 0.811 ns), ``make check-trunk`` failing on ``clk_core_channel0`` (482 of
 483), ``make slew-report`` failing at 104 pins against 86, and every other
 step and bad case passing. ``make views`` built and read back every view,
 and ``make views-margins`` ran in ``make signoff`` for the first time.
+After the release, commit fc6bb03 put the model check's three calls in the
+Makefile into one macro; ``make views`` (with the three model checks run
+again) and ``make views-bad`` on r17 gave the same items.
 
 Pictures: ``r17_routed.png`` (``make picture`` on ``6_final.odb``) and
 ``r17_clock_tree.png`` (``make clock-picture RUN=r17
@@ -138,7 +142,9 @@ CLOCK_PICTURE_ODB=.../6_final.odb``).
 CI
 --
 
-CI_RESULT
+``.ci/run`` passed from clean clones with an empty HOME at 7b6f732 (6
+passed, 0 failed, 482 s of steps) and at fc6bb03 (6 passed, 0 failed,
+476 s of steps).
 
 What was not run
 ----------------

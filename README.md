@@ -19,7 +19,8 @@ of). It is not signed off, because one target of the requirements is
 missed (see What is closed and what is open). The RTL is that of commit
 0ac22dc, unchanged since release 1.0, and the testbench is release 1.2's,
 which sign-off's lock check holds. Release 1.5 is commit 8481784. Later
-commits change only documents and run records. The releases, their commits
+commits change only documents, run records and, in fc6bb03, the Makefile's
+calls of the model check (one macro, the same items on r17). The releases, their commits
 and runs are listed in `runs/README.rst`.
 
 What changed from 1.4, and why:
