@@ -91,8 +91,8 @@ timed through the model, 2 without an arc ({mbist_en (max)} {mbist_en
 With the pin free, the ``mbist`` mode's registers' mean is that of
 ``func``, so the SDC views of every mode now take the same reference
 arrivals (slow ``clk_core`` 1.7683 / 1.5999 ns), and the ``mbist`` port
-hold margins equal ``func``'s (r16's ``mbist`` column read up to 0.004 ns
-more).
+hold margins equal ``func``'s (r16's ``mbist`` column differed from
+``func``'s by up to 0.004 ns).
 
 Sign-off figures
 ----------------
