@@ -30,6 +30,22 @@ $(WORK)/sram/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	grep -q 'max_capacitance : 0.064' $@.new
 	mv $@.new $@
 
+# Cell Liberty with the antenna diode out of the fanout count
+# The kit gives the diode's pin the library's default fanout load of 1, so
+# each diode counts against the fanout limit of 8 and repair_design would
+# buffer a net for its diodes alone; sign-off leaves diodes out of the count.
+# The flow reads run-time copies whose diode pin has a fanout load of 0
+# (flow/config.mk); nothing else in them changes.
+CELL_COPIES := $(foreach corner,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m40C,$(WORK)/lib/sg13g2_stdcell_$(corner).lib)
+$(WORK)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(@D)
+	awk '/^ *cell *\( *sg13g2_antennanp *\)/ { diode = 1 } \
+		diode && /^ *pin *\( *A *\)/ { print; print "      fanout_load : 0;"; diode = 0; next } { print }' $< > $@.new
+	test $$(grep -c 'fanout_load : 0;' $@.new) -eq 1
+	test $$(($$(wc -l < $@.new) - $$(wc -l < $<))) -eq 1
+	mv $@.new $@
+FLOW_LIBS := $(SRAM_COPIES) $(CELL_COPIES)
+
 # Stage inputs
 # A stage reruns when the content of its inputs changes, never for a date
 # alone, so the flow's own date checks are bypassed with its do- targets.
@@ -41,7 +57,7 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/s
 PLACE_INPUTS := flow/pre_place.tcl flow/capture.tcl flow/input_registers.tcl flow/scan_stitch.tcl \
 	flow/resize_start.tcl flow/resize_end.tcl flow/place_check.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/leaf_trees.tcl flow/post_cts.tcl $(or $(SDC_FILE),constraints/yasso_mrc.sdc)
-GRT_INPUTS := flow/fastroute.tcl flow/route_rules.tcl
+GRT_INPUTS := flow/fastroute.tcl flow/route_rules.tcl flow/macro_diodes.tcl
 TRUNK_INPUTS := flow/trunk_width.tcl flow/patch_route.tcl flow/wires.tcl
 REPAIR_INPUTS := flow/route_repair.tcl flow/route_repair_round.tcl flow/patch_route.tcl flow/wires.tcl \
 	flow/corner_spefs.tcl flow/extract.tcl flow/set_rc.tcl flow/fastroute.tcl $(or $(SDC_FILE),constraints/yasso_mrc.sdc)
@@ -66,7 +82,7 @@ $(eval $(call content_stamp,final,flow/final_names.tcl,End))
 
 # Stages
 synth: $(RESULTS)/1_synth.odb
-$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum | $(SRAM_COPIES)
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum | $(FLOW_LIBS)
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -86,7 +102,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
 grt: $(RESULTS)/5_1_grt.odb
-$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum $(RESULTS)/4_cts.odb
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum $(RESULTS)/4_cts.odb | $(FLOW_LIBS)
 	$(ORFS) do-5_1_grt
 
 # Detailed route, the macro pair trim, the clock trunk width, the post-route
@@ -482,6 +498,33 @@ route-report:
 	grep -h '^route_report' $(REPORT_OUT)/*.log | sort | tee $(REPORT_OUT)/summary.txt
 	test $$(grep -c '^route_report' $(REPORT_OUT)/summary.txt) -eq 9
 
+# Antenna rule with the SRAMs' own metal and gates
+# scripts/antenna_strict.py runs a stricter copy of the kit's antenna deck,
+# in which a driver or diode protects a gate only from the metal layer that
+# joins it, on the signed-off GDS, SRAM layouts included. The bad case runs
+# it on two small layouts from scripts/antenna_case.py: an SRAM whose
+# A_ADDR[5] pin takes a 200 um Metal2 wire with nothing else joined must
+# fail, and the same wire ending on a diode must pass.
+ANTENNA_OUT ?= build/antenna
+ANTENNA_GDS ?= $(SIGNED_RESULTS)/6_final.gds
+ANTENNA_DEF ?= $(SIGNED_RESULTS)/6_final.def
+ANTENNA_CASE = $(PYTHON_EXE) scripts/antenna_case.py $(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(SRAM).gds \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict:
+	python3 scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top yasso_mrc --def $(ANTENNA_DEF) \
+		--work $(ANTENNA_OUT)/final --threads $(NUM_CORES)
+
+antenna-strict-bad:
+	rm -rf $(ANTENNA_OUT)/cases
+	mkdir -p $(ANTENNA_OUT)/cases
+	$(ANTENNA_CASE) $(ANTENNA_OUT)/cases/wire.gds 200
+	$(ANTENNA_CASE) $(ANTENNA_OUT)/cases/diode.gds 200 --diode
+	python3 scripts/antenna_strict.py --gds $(ANTENNA_OUT)/cases/wire.gds --top antenna_case \
+		--work $(ANTENNA_OUT)/cases/wire --expect fail
+	python3 scripts/antenna_strict.py --gds $(ANTENNA_OUT)/cases/diode.gds --top antenna_case \
+		--work $(ANTENNA_OUT)/cases/diode
+
 # Hand-off views
 # Every view comes from one database. VIEW_ODB and the other sources can be
 # pointed at copies for a test, with VIEWS elsewhere. Each rule writes beside
@@ -677,7 +720,7 @@ views-margins: $(VIEW_FILES)
 # what changed. A stage that fails there is tried again by the views.
 SIGNOFF_CONFIG := signoff/yasso_mrc.toml
 SIGNOFF_STEPS := gds signoff-run macro-hold power-groups power-groups-bad clock-buffers clock-power clock-power-bad \
-	slew-report slew-report-bad \
+	slew-report slew-report-bad antenna-strict antenna-strict-bad \
 	check-floorplan check-floorplan-bad check-clock check-clock-bad check-trunk check-trunk-bad \
 	check-untouched check-untouched-bad \
 	sim-scan sim-scan-bad sim-mbist sim-mbist-bad sim-four-state sim-four-state-bad \

@@ -101,6 +101,17 @@ export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = TopMetal2
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_rules.tcl
 
+# Antenna diodes at the SRAMs
+# flow/route_rules.tcl ends by placing a diode beside each SRAM input and
+# beside each cell input that an SRAM output drives (flow/macro_diodes.tcl).
+# A diode pin counts against the fanout limit in the kit's Liberty, and not
+# in sign-off's count, so the flow reads copies with its fanout load at 0
+# (the Makefile writes them). Every stage reads these copies; the first
+# diodes come here.
+export SLOW_LIB_FILES = $(WORK_HOME)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(WORK_HOME)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(WORK_HOME)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
 # Repair again on the global routes, because the estimates still read the
 # long channel nets light.
 export SKIP_INCREMENTAL_REPAIR = 0

@@ -98,3 +98,6 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "Routing rules: $keepouts TopMetal2 keep-outs beside wide supply straps"
+
+# Antenna diodes at the SRAMs' pins, placed before any wire is drawn
+source [file join [file dirname [info script]] macro_diodes.tcl]
