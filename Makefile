@@ -59,7 +59,7 @@ PLACE_INPUTS := flow/pre_place.tcl flow/capture.tcl flow/input_registers.tcl flo
 CTS_INPUTS := flow/clock_tree.tcl flow/leaf_trees.tcl flow/post_cts.tcl $(or $(SDC_FILE),constraints/yasso_mrc.sdc)
 GRT_INPUTS := flow/fastroute.tcl flow/route_rules.tcl flow/macro_diodes.tcl
 TRUNK_INPUTS := flow/trunk_width.tcl flow/patch_route.tcl flow/wires.tcl
-REPAIR_INPUTS := flow/route_repair.tcl flow/route_repair_round.tcl flow/patch_route.tcl flow/wires.tcl \
+REPAIR_INPUTS := flow/route_repair.tcl flow/route_repair_round.tcl flow/antenna_diodes.txt flow/patch_route.tcl flow/wires.tcl \
 	flow/corner_spefs.tcl flow/extract.tcl flow/set_rc.tcl flow/fastroute.tcl $(or $(SDC_FILE),constraints/yasso_mrc.sdc)
 TRIM_INPUTS := $(REPAIR_INPUTS) flow/macro_trim.tcl
 
@@ -390,11 +390,12 @@ clock-activity:
 cells: $(RESULTS)/1_synth.odb
 	python3 flow/unit_cells.py $(WORK)/reports/ihp-sg13g2/yasso_mrc/base/synth_stat.txt
 
-# Layout picture of the latest stage
+# Layout picture of the latest stage, and of PICTURE_WINDOW (X0 Y0 X1 Y1 in um) if given
 picture:
 	PICTURE_ODB=$(lastword $(wildcard $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/6_final.odb)) \
 	PICTURE_BOXES=$(WORK)/layout.txt openroad -exit -no_init flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(WORK)/layout.txt $(WORK)/layout.png
+	$(if $(PICTURE_WINDOW),$(PYTHON_EXE) flow/picture.py $(WORK)/layout.txt $(WORK)/layout_window.png $(PICTURE_WINDOW))
 
 # Clock tree picture, by default of the tree stage, labelled with the run
 # (RUN=r16, say) and the stage of its database

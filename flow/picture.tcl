@@ -11,6 +11,8 @@ foreach inst [$block getInsts] {
   }
   if {[[$inst getMaster] isBlock]} {
     set kind macro
+  } elseif {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+    set kind diode
   } elseif {[string match *capture_q* [$inst getName]]} {
     set kind capture
   } else {

@@ -169,6 +169,36 @@ if {$trim} {
     repair_antennas -ratio_margin 30
   }
 
+  # Diodes that the stricter antenna check asks for
+  # flow/antenna_diodes.txt lists cell inputs whose gates the stricter copy
+  # of the kit's antenna deck (make antenna-strict) found over the limit on
+  # this flow's layout while check_antennas read them just under it. In the
+  # first round each gets an antenna diode beside it, and its net is routed
+  # again with the round's other changes.
+  set strict_diodes 0
+  if {$round == 1} {
+    set channel [open [file join $script_dir antenna_diodes.txt]]
+    set lines [split [read $channel] \n]
+    close $channel
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    foreach line $lines {
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      set pin [get_pins -quiet $line]
+      if {[llength $pin] != 1} { error "$tag: no single pin $line for an antenna diode" }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL"} { error "$tag: $line is not a connected input" }
+      lassign [$iterm getAvgXY] found x y
+      set diode [odb::dbInst_create $block $diode_master strict_diode_$strict_diodes]
+      $diode setLocation [expr {$x - [$diode_master getWidth] / 2}] [expr {$y - [$diode_master getHeight] / 2}]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr strict_diodes
+    }
+  }
+  puts "$tag: $strict_diodes antenna diodes beside the cell inputs of flow/antenna_diodes.txt"
+
   proc repair_electrical {} {
     if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
       est::set_parasitics_src placement
