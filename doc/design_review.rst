@@ -865,3 +865,59 @@ states the other two as static. The figures are run r17's.
        leaves them free, so that repair sees the shift paths.
      - the integration notes' port table
      - closed
+
+Antennas inside the SRAMs, release 1.6
+--------------------------------------
+
+Sign-off's antenna check runs ``check_antennas`` on the routed wires, and of
+an SRAM it sees only the LEF abstract of each pin. The kit's rule counts the
+metal inside the SRAM that joins the pin and the gates behind it, and a
+driver or diode protects a gate only from the metal layer that joins them.
+``make antenna-strict`` runs a copy of the kit's antenna deck that reads the
+rule so (a diode or driver counts only on the layers at and above the one
+that joins it) on the GDS with the SRAM layouts. The figures are from runs
+r17b (release 1.5's layout, rebuilt), r18 and r19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F34
+     - Release 1.5's GDS breaks the antenna rule at SRAM inputs that sign-off
+       and ``check_antennas`` pass: on r17b, 20 gates inside nine SRAM pins'
+       nets, the worst g_bank[15]'s ``A_ADDR[5]`` at 268.3 on Metal2 and
+       the others 200.0 to 212.2 on Metal2 or Metal4 (limit 200). The pin's
+       own wire inside the SRAM takes up to 41% of the limit, and the
+       net's driver joins the pin's wire only on a higher layer.
+     - high
+     - The flow puts an ``sg13g2_antennanp`` beside every SRAM input (4,544)
+       and beside every cell input that an SRAM output drives (1,024) before
+       the global route (``flow/macro_diodes.tcl``), then legalizes. The
+       flow reads cell Liberty copies in which the diode's pin has a fanout
+       load of 0, as sign-off counts fan-out, so that ``repair_design`` does
+       not buffer a net for its diodes.
+     - ``make antenna-strict`` on the final GDS (r18: no SRAM gate over the
+       limit); ``make antenna-strict-bad`` fails on an SRAM pin with a lone
+       200 um Metal2 wire (329.5) and passes with a diode at its end
+     - closed
+   * - F35
+     - With the SRAM diodes in, the stricter check found one cell input over
+       the limit on r18: the scan input of g_bank[10]'s ``capture_q[39]`` at
+       201.8 on TopMetal1, a 426 um net over bank 10 with jumpers on
+       TopMetal1 and TopMetal2, which ``check_antennas`` reads at 199.30.
+       The two readings differ by about 1% (gate area from the LEF against
+       the drawn gates, merged shapes), so a net just under the limit in
+       the flow can be over it in the GDS.
+     - medium
+     - ``flow/antenna_diodes.txt`` lists cell inputs that get a diode in
+       the post-route repair's first round, routed again with the round's
+       other changes; it lists that one pin, with the figures that put it
+       there.
+     - ``make antenna-strict`` on r19: no marker
+     - closed

@@ -374,7 +374,8 @@ target, and the check logs stay in ``build/views/checks``.
        left out as in ``yasso_mrc.v``
      - all
    * - ``yasso_mrc_timing.v``
-     - Netlist for timing with the SPEFs, with the 691 antenna diodes
+     - Netlist for timing with the SPEFs, with the 5,788 antenna diodes
+       (r19)
      - all
    * - ``yasso_mrc_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing models of the block, each written with its corner's cells,

@@ -45,6 +45,11 @@ The repository holds no tags.
      - r17
      - SIGNOFF PASS with the release bars; not signed off, as ``make check-trunk`` fails on one net
      - r17 was itself built in a clean clone from synthesis: the same layout as r16 (run record r17)
+   * - 1.6
+     - 199dd29
+     - r19
+     - SIGNOFF PASS with the release bars; not signed off, as ``make check-trunk`` fails on one net
+     - no; its stages from the global route on ran from committed files, and a clean clone gave the same databases to the tree stage (run record r19)
 
 Run table
 ---------
@@ -236,3 +241,33 @@ the run did not reach that stage. Each run has a record beside this file.
      - 0 (kit deck)
      - 713,097
      - 37,676 without fill (sign-off count)
+   * - r17b release 1.5's layout rebuilt, measured with the stricter antenna check
+     - 0ac22dc / a8f467f, at ab8945e
+     - GDS: the same layout as r17; ``make antenna-strict``: 20 gates over the limit in nine SRAM pins' nets
+     -
+     -
+     -
+     - 0
+     -
+     - 713,097
+     - 37,676 without fill
+   * - r18 antenna diodes beside every SRAM input and every cell input that an SRAM output drives
+     - 0ac22dc / 41b1dcc
+     - GDS; ``make antenna-strict``: one scan input at 201.8 on TopMetal1
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - r19 release 1.6, one listed diode in the post-route repair
+     - 0ac22dc / 695a64f
+     - GDS, full sign-off with the release bars: SIGNOFF PASS; ``make antenna-strict``: 0 markers
+     - +0.273 sign-off (mbist, slow, from ``mbist_en``)
+     - 0
+     - +0.081 sign-off (fast)
+     - 0
+     - 0 (kit deck)
+     - 744,481
+     - 43,277 without fill (sign-off count)

@@ -15,5 +15,5 @@ yasso_mrc,period_ns,8
 yasso_mrc,power_mw,174.884
 yasso_mrc,setup_slack_ns,0.272975
 yasso_mrc,synth_cells,24262
-yasso_mrc,timed_endpoints,56649
+yasso_mrc,timed_endpoints,56643
 yasso_mrc,wire_length_um,4.6679e+06
