@@ -6,10 +6,14 @@ the die edge. Sixteen SRAM strips stand in two rows, with a 325 um spine
 between them, four channels and a 60 um middle gap. The grid and the clock
 trunk are both built around that floorplan. This note gives what a chip
 integrator needs from them. Every figure names the run that measured it.
-Run r16 is the layout of release 1.4. Run r17, from which release 1.5's
-hand-off views are built, rebuilt that layout from synthesis with the same
-netlist, DEF and router database (run record r17), so r16's figures below
-hold for it. The grid has not changed since r05 apart from the ring
+Run r16 is the layout of release 1.4, and run r17 (release 1.5) rebuilt it
+from synthesis with the same netlist, DEF and router database (run record
+r17), so r16's figures below hold for it. Run r19, from which release 1.6's
+hand-off views are built, adds antenna diodes beside the SRAM pins ahead of
+the global route, so its wires differ; its clock figures are in run record
+r19 (skew 0.457 / 0.278 / 0.181 ns at slow / typ / fast, insertion 1.825 ns
+at slow, clock network 7.077 mW, the same trunk miss on
+``clk_core_channel0``), and the figures below are r16's unless named. The grid has not changed since r05 apart from the ring
 openings and supply pins of r13, so its other shapes are the same in every
 run named here.
 

@@ -7,10 +7,11 @@ edge, the replicator on the east edge, the register port, clocks and resets
 on the north edge and the test pins on the south edge. The supply enters at
 ten TopMetal2 pins per rail along the north and south edges. This note
 gives what a chip team needs to place, connect, time and test the block.
-The views of release 1.5 are built from run r17, which rebuilt release
-1.4's layout (run r16) from synthesis with the same recorded figures. The
-port budgets and port hold margins below are r17's, and the scan chain
-lengths r16's, which r17's scan simulation repeats. The grid and the clock tree are
+The views of release 1.6 are built from run r19, which adds an antenna
+diode beside every SRAM input and every cell input that an SRAM output
+drives to release 1.5's flow. The port budgets, port hold margins and
+model arcs below are r19's, and the scan chain lengths r16's, which r19's
+scan simulation repeats. The grid and the clock tree are
 described in Yasso-MRC power grid and clock trunks, and the behaviour at
 the ports in Yasso-MRC interface.
 
@@ -200,9 +201,9 @@ Every mode holds ``test_mode`` and ``scan_en`` by case analysis, at 0 in
 ``func`` and ``mbist`` and at 1 in ``shift``, so no mode times them (see
 Test). ``func`` holds ``mbist_en`` at 0. ``mbist`` leaves it free and times
 it at its 4.0 ns budget, in setup and hold, into every flop that samples
-it, beside the paths of both its states. On r17 its worst setup slack is
-+0.288 ns at slow (``u_bist/bist_addr[4]``) and its worst hold slack
-+0.241 ns at fast (``u_bist/bist_running``), from sign-off's timing and
+it, beside the paths of both its states. On r19 its worst setup slack is
++0.273 ns at slow (``u_update/write_row[2]``) and its worst hold slack
++0.251 ns at fast (``u_bist/bist_running``), from sign-off's timing and
 ``make views-margins``. ``shift`` leaves it free at the shift budget.
 
 The source constraints find the mean arrival on the layout at run time
@@ -210,7 +211,7 @@ with a helper of the sign-off command, which a chip team does not have. The
 SDC views have it resolved to numbers, one file per mode and corner. Each
 budget counts from one reference register whose arrival is nearest the
 mean, at its late arrival for a maximum delay and its early arrival for a
-minimum delay. For r17 these are the same in every mode:
+minimum delay. For r19 these are the same in every mode:
 
 .. list-table::
    :header-rows: 1
@@ -219,26 +220,26 @@ minimum delay. For r17 these are the same in every mode:
      - ``clk_core``, late / early
      - ``clk_reg``, late / early
    * - slow
-     - 1.7683 / 1.5999 ns
-     - 0.4366 / 0.3950 ns
+     - 1.7418 / 1.5759 ns
+     - 0.4317 / 0.3906 ns
    * - typ
-     - 1.1493 / 1.0398 ns
-     - 0.2691 / 0.2435 ns
+     - 1.1245 / 1.0174 ns
+     - 0.2664 / 0.2410 ns
    * - fast
-     - 0.7896 / 0.7144 ns
-     - 0.1752 / 0.1585 ns
+     - 0.7689 / 0.6956 ns
+     - 0.1737 / 0.1572 ns
 
-For example, the parser's 3.6 ns becomes ``set_input_delay -max 5.3683``
+For example, the parser's 3.6 ns becomes ``set_input_delay -max 5.3418``
 on ``clk_core`` in ``yasso_mrc_func_slow.sdc``, and the replicator's 4.0 ns
-becomes ``set_output_delay -max 2.2317``. Read on the timing netlist with the same corner's SPEF, every one
+becomes ``set_output_delay -max 2.2582``. Read on the timing netlist with the same corner's SPEF, every one
 of the nine SDC views gives the source constraints' worst setup and hold
-slack within 0.1 ps (``make views`` on r17).
+slack within 0.1 ps (``make views`` on r19).
 
 Hold margin at the ports
 ------------------------
 
 The table gives the worst hold slack of each port group at the fast corner
-on r17, with sign-off's parasitics and the SDC views, so with the 0 ns
+on r19, with sign-off's parasitics and the SDC views, so with the 0 ns
 minimum delays and the 0.05 ns hold uncertainty already counted. An input
 group with slack ``s`` still holds if its data changes up to ``s`` before
 the mean clock arrival. An output group with slack ``s`` meets a receiver
@@ -253,44 +254,44 @@ that asks up to ``s`` of hold beyond the 0.05 ns.
      - mbist
      - Worst port
    * - parser inputs
-     - 0.257 ns
-     - 0.257 ns
-     - 0.257 ns
-     - ``hdr_valid``
+     - 0.243 ns
+     - 0.243 ns
+     - 0.243 ns
+     - ``hdr_data[223]``
    * - ``hdr_ready``
-     - 0.305 ns
-     - 0.305 ns
-     - 0.305 ns
+     - 0.296 ns
+     - 0.296 ns
+     - 0.296 ns
      -
    * - replicator outputs
-     - 0.154 ns
-     - 0.154 ns
-     - 0.154 ns
+     - 0.152 ns
+     - 0.152 ns
+     - 0.152 ns
      - ``res_count[3]``
    * - register inputs
      - 0.129 ns
      - 0.129 ns
      - 0.129 ns
-     - ``reg_addr[10]``
+     - ``reg_wdata[0]``
    * - register outputs
-     - 0.213 ns
-     - 0.213 ns
-     - 0.213 ns
+     - 0.211 ns
+     - 0.211 ns
+     - 0.211 ns
      - ``reg_ack``
    * - ``mbist_en``
      - held at 0
-     - 0.241 ns
-     - 0.241 ns
+     - 0.251 ns
+     - 0.251 ns
      - ``mbist_en``
    * - other test inputs
-     - 0.107 ns
-     - 0.107 ns
-     - 0.107 ns
-     - ``scan_in[6]``
+     - 0.100 ns
+     - 0.100 ns
+     - 0.100 ns
+     - ``scan_in[3]``
    * - test outputs
-     - 0.259 ns
-     - 0.259 ns
-     - 0.259 ns
+     - 0.260 ns
+     - 0.260 ns
+     - 0.260 ns
      - ``scan_out[5]``
 
 The resets, ``test_mode`` and ``scan_en`` have no hold check. ``make
@@ -342,7 +343,7 @@ Memory BIST runs March C- on all sixteen SRAMs at the functional clock:
    ``hdr_ready`` rises. The tables are overwritten, so the host must write
    every rule again before enabling it.
 
-The scan shift and BIST simulations pass on the r16 netlist (``make
+The scan shift and BIST simulations pass on the r16 and r19 netlists (``make
 sim-scan``, ``make sim-mbist``), and the BIST fails as it should with the
 faulty SRAM model.
 
@@ -501,23 +502,23 @@ With the driving cell every output would read 56 ps late at slow, which a
 chip would take as hold margin that is not there, and the setup arcs would
 be up to 60 ps too small. ``test_mode`` and ``scan_en`` have no arcs,
 because every mode holds them by case analysis. ``mbist_en`` has these arcs
-on r17, rise / fall, in ns:
+on r19, rise / fall, in ns:
 
 .. list-table::
    :header-rows: 1
 
-   * - Arc (r17)
+   * - Arc (r19)
      - slow
      - typ
      - fast
    * - ``mbist_en`` setup
-     - 1.513 / 1.516
-     - 0.853 / 0.838
-     - 0.487 / 0.468
+     - 1.558 / 1.550
+     - 0.902 / 0.887
+     - 0.529 / 0.508
    * - ``mbist_en`` hold
-     - 0.621 / 0.679
-     - 0.449 / 0.474
-     - 0.340 / 0.359
+     - 0.610 / 0.666
+     - 0.425 / 0.447
+     - 0.314 / 0.331
 
 ``make views-bad`` writes a model from the func SDC and shows the model
 check failing on it for want of these arcs.
@@ -525,17 +526,16 @@ check failing on it for want of these arcs.
 What is estimated or open
 -------------------------
 
-These items come from run r16, and r17 repeats them.
+These items come from run r19.
 
-* The clock skew at slow is 0.454 ns over every sink, the macro pins
-  included. The macro pins lead the registers' mean by 0.239 to 0.282 ns
-  at slow, less than in release 1.3 (up to 0.395 ns), and the port budgets
-  above moved by up to 0.015 ns with the registers' mean.
+* The clock skew at slow is 0.457 ns over every sink, the macro pins
+  included. The macro pins lead the registers' mean by 0.237 to 0.291 ns
+  at slow, less than in release 1.3 (up to 0.395 ns).
 * The clock trunk rule is not kept on one of the 483 nets above the
   leaves, ``clk_core_channel0``, on a Metal2 piece near a buffer pin.
 * IR drop and current density rest on the SRAM's LEF abstract and on the
   typical corner's power, so they are estimates inside the macros. One
-  Metal1 rail is at 0.669 of the allowed current density.
+  Metal1 rail is at 0.693 of the allowed current density.
 * The timing models give setup and hold at one stated transition per
   corner and take the clock pins as an ideal edge (see Timing models).
 * The LEF gives no metal area inside the block for the antenna check at
