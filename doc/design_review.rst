@@ -891,7 +891,7 @@ r17b (release 1.5's layout, rebuilt), r18 and r19.
    * - F34
      - Release 1.5's GDS breaks the antenna rule at SRAM inputs that sign-off
        and ``check_antennas`` pass: on r17b, 20 gates inside nine SRAM pins'
-       nets, the worst g_bank[15]'s ``A_ADDR[5]`` at 268.3 on Metal2 and
+       nets, the worst inside g_bank[15] at 268.3 on Metal2 and
        the others 200.0 to 212.2 on Metal2 or Metal4 (limit 200). The pin's
        own wire inside the SRAM takes up to 41% of the limit, and the
        net's driver joins the pin's wire only on a higher layer.

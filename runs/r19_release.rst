@@ -63,9 +63,10 @@ SRAM                                    First rule over 200     Ratio
 ``g_bank[9]``                           ``Ant.b_Metal4``        200.0
 ======================================= ======================= =========
 
-The first row is the net behind ``g_bank[15]``'s ``A_ADDR[5]``, which a
-measurement of release 1.5's GDS outside this project put at 269 on Metal2. The check names the
-SRAM, not the pin; the other eight were not traced to their pins.
+The first row matches, in SRAM, layer and ratio, the net behind
+``g_bank[15]``'s ``A_ADDR[5]``, which a measurement of release 1.5's GDS
+outside this project put at 269 on Metal2. The check names the SRAM, not
+the pin, and none of the nine groups was traced to its pin.
 
 The fix
 -------

@@ -28,8 +28,8 @@ and runs are listed in `runs/README.rst`.
 What changed from 1.5, and why:
 
 - Release 1.5's GDS breaks the kit's antenna rule at SRAM inputs: 20 gates
-  behind nine SRAM pins' nets, the worst `g_bank[15]`'s `A_ADDR[5]` at
-  268.3 on Metal2 against 200 (run r17b, release 1.5's layout rebuilt).
+  behind nine SRAM pins' nets, the worst inside `g_bank[15]` at 268.3 on
+  Metal2 against 200 (run r17b, release 1.5's layout rebuilt).
   Sign-off's antenna check passed it, because it runs `check_antennas` on
   the routed wires and sees an SRAM only through its LEF abstract, without
   the SRAM's own metal on the pin's net; and a driver or diode protects a
