@@ -892,9 +892,10 @@ r17b (release 1.5's layout, rebuilt), r18 and r19.
      - Release 1.5's GDS breaks the antenna rule at SRAM inputs that sign-off
        and ``check_antennas`` pass: on r17b, 20 gates inside nine SRAM pins'
        nets, the worst inside g_bank[15] at 268.3 on Metal2 and
-       the others 200.0 to 212.2 on Metal2 or Metal4 (limit 200). The pin's
-       own wire inside the SRAM takes up to 41% of the limit, and the
-       net's driver joins the pin's wire only on a higher layer.
+       the others 200.0 to 212.2 on Metal2 or Metal4 (limit 200). The SRAM's
+       LEF gives its own wire on an input pin a ratio of up to 70.2 (35%
+       of the limit), and on these nets the driver joins the pin's wire
+       only on a higher layer.
      - high
      - The flow puts an ``sg13g2_antennanp`` beside every SRAM input (4,544)
        and beside every cell input that an SRAM output drives (1,024) before
