@@ -2,9 +2,10 @@
 #
 # check_antennas judges a net on its routed wires with each SRAM pin's
 # abstract, which leaves out the metal inside the SRAM that joins the pin
-# and the gates behind it. The kit's rule counts both: an SRAM's own wire
-# takes up to 41% of the ratio that a pin may carry, and a driver or diode
-# protects a gate only from the metal layer that joins them. So every SRAM
+# and the gates behind it. The kit's rule counts both (the SRAM's LEF alone
+# gives its own wire a ratio of up to 70 on an input pin, against the limit
+# of 200), and a driver or diode protects a gate only from the metal layer
+# that joins them. So every SRAM
 # input gets a diode of its own beside its pin, and every cell input that an
 # SRAM output drives gets one beside it, before any wire is drawn: a diode
 # placed by repair_antennas after routing follows the faults that the
