@@ -22,7 +22,7 @@ which sign-off's lock check holds. Release 1.6 is commit 199dd29, at which
 `make signoff` with the release bars ran. Later commits change documents,
 run records, `signoff/pending`, and in `runs/signoff.csv` the timed
 endpoint count, which was recorded after 199dd29 (56,643 against the
-56,649 there, inside the record check's bar). Commit COMMENT_COMMIT
+56,649 there, inside the record check's bar). Commit eabaf7c
 changes a comment of `flow/macro_diodes.tcl` (the SRAM's own wire as its
 LEF gives it), which is a global route input, so on a build folder of
 199dd29 the content stamps run the global route and every later stage
