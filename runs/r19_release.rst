@@ -188,8 +188,8 @@ both rows of ``signoff/pending``.
 CI
 --
 
-``.ci/run`` passed from a clean clone of 2bc1885 with an empty HOME (6
-passed, 0 failed, 688 s of steps).
+``.ci/run`` passed from clean clones with an empty HOME at 2bc1885 (6
+passed, 0 failed, 688 s of steps) and at b6d3fd1 (6 passed, 0 failed).
 
 Pictures: ``r19_routed.png`` (``make picture`` on ``6_final.odb``; the
 diodes are cyan along the SRAMs' pin edges), ``r19_diodes.png`` (``make
